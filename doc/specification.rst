@@ -1,0 +1,523 @@
+Bodkin-XPIC specification
+=========================
+
+Bodkin-XPIC is the receive equalizer of a split-mount microwave modem. It takes four complex sample
+streams (antennas A and B, polarizations H and V), cancels the cross-polarization interference,
+combines the two antennas and delivers one equalized symbol pair per symbol period. It is one flat
+block, ``bodkin_xpic``, of about 40,000 sky130hd cells and six SRAM macros, clocked at 75 MHz.
+
+This document is the specification of the block, with its floorplan and clocking. The ports and
+registers are given in the interface description (doc/interface.rst), which is written to be
+verified from.
+
+Sizing
+------
+
+``TAPS`` is the only sizing parameter. It is a parameter of the top module with a default of 12 and
+a legal range of 10 to 14. In this document ``F`` stands for ``TAPS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - At F = 12
+   * - Taps per filter
+     - F
+     - 12
+   * - Frame length, clk_dsp cycles
+     - F
+     - 12
+   * - Symbol rate
+     - 75 MHz / F
+     - 6.25 Mbaud
+   * - clk_afe frequency
+     - 150 MHz / F
+     - 12.5 MHz (80 ns)
+   * - Coefficients per LMS engine
+     - 4F
+     - 48
+   * - Adaptation delay
+     - 3F cycles (limit 6F)
+     - 36 cycles
+
+Data flow
+---------
+
+Input ``i`` is 0 for A-H, 1 for A-V, 2 for B-H and 3 for B-V. Output ``o`` is ``h`` or ``v``.
+Lane (i, o) filters input i for output o, so output h sums the four lanes (0, h) to (3, h).
+
+1. ``afe_capture`` registers the 80-bit sample bus on the rising edge of clk_afe.
+2. Four ``sample_fifo`` instances carry the samples into clk_dsp. They are written together and
+   read together.
+3. ``frame_sequencer`` starts a frame when every FIFO holds two samples. It owns the frame and
+   sweep counters and the SRAM slot table.
+4. Each ``bulk_delay`` writes its input's two new samples into its SRAM and reads the filter window
+   and the LMS re-reads from it.
+5. Each ``fir_lane`` computes one complex dot product of F taps per frame.
+6. Each ``combiner`` sums four lanes, rounds and saturates. Each ``slicer`` decides the symbol and
+   forms the error.
+7. The two ``lms_engine`` instances update the coefficient accumulators in their SRAMs and refresh
+   the lanes' working copies.
+8. The four ``delay_tracker`` instances move the bulk delays when the tap energy drifts.
+9. ``axis_out`` sends each output pair on the stream. ``apb_regs`` holds the control registers.
+   ``passthrough`` registers the framer bus once.
+
+Number formats
+--------------
+
+All values are two's complement integers. ``>>>`` is an arithmetic shift right. ``sat_n(v)``
+clamps v to the range of an n-bit signed number. Rounding is always half up, by adding half of the
+weight of the lowest kept bit before the shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Scale
+   * - Sample x (I and Q)
+     - 10 bits
+     - integer
+   * - Working coefficient w (I and Q)
+     - 10 bits
+     - 256 is 1.0
+   * - Lane product, each real product
+     - 20 bits
+     -
+   * - Lane accumulator (I and Q)
+     - 26 bits
+     -
+   * - Output y and decision d (I and Q)
+     - 12 bits
+     - same as the sample
+   * - Error e (I and Q)
+     - 12 bits
+     -
+   * - Coefficient accumulator (I and Q)
+     - 16 bits
+     - 16384 is 1.0
+
+Lane
+   The complex product of a sample and a coefficient is
+   ``pI = xI*wI - xQ*wQ`` and ``pQ = xI*wQ + xQ*wI``. The lane accumulator is the sum of the F
+   products of one frame. It never overflows.
+
+Combiner
+   ``S = sum over i of acc(i, o)`` and ``y = sat_12((S + 128) >>> 8)``, for I and Q alike.
+
+Slicer
+   The constellation is set by ``qam`` (0 for 4-QAM, then 16, 64, 256 and 1024-QAM for 4; values 5
+   to 7 act as 4). With ``step = 2^(8 - qam)`` and ``k = 9 - qam``, for I and Q alike,
+   ``d = clamp(((y >>> k) << k) + step, -(512 - step), 512 - step)`` and
+   ``e = sat_12(d - y)``. The levels are the odd multiples of step up to 512 - step, so every
+   constellation spans the same amplitude.
+
+LMS update
+   For a coefficient of lane (i, o) at logical tap t, the gradient is ``conj(x) * e``:
+   ``gI = xI*eI + xQ*eQ`` and ``gQ = xI*eQ - xQ*eI``, where x is the sample that the tap held
+   for the symbol whose error e is used. With the step size ``m = mu_shift`` (0 to 31),
+   ``delta = (g + 2^(m-1)) >>> m`` for m of 1 or more, and ``delta = g`` for m = 0. When
+   adaptation of output o is off, delta is 0. The new accumulator is
+   ``acc' = sat_16(acc + delta)``, and the working copy is ``w = sat_10((acc' + 32) >>> 6)``.
+
+Frames and the cycle schedule
+-----------------------------
+
+A frame is F cycles of clk_dsp. Cycle n of frame f counts from 0 at the frame's first cycle. Events
+of one frame can fall after its cycle F - 1, in the next frame or in idle cycles. Frames follow each
+other back to back while samples are available, and idle cycles can occur between them. Every
+event is fixed relative to its own frame's start, and the schedule below makes every result
+independent of the number of idle cycles between frames.
+
+SRAM timing convention
+   An SRAM access *in cycle n* means that the macro takes its inputs at the rising edge that ends
+   cycle n. Read data is valid after the following falling edge and is held only briefly after the
+   next rising edge, so it is captured by a register at that edge and can be used in cycle n + 2.
+   A write in cycle n stores the word during cycle n + 1.
+
+Frame start
+   A frame starts in a cycle when every FIFO reports two or more samples, the core is ready, and no
+   direct coefficient access is in progress. The two oldest samples of each input are taken from
+   the FIFOs in cycle 0. The earlier one is the even sample of the symbol.
+
+.. list-table:: Frame schedule
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - Two samples taken from each FIFO. LMS access c = 0 (see below).
+   * - 1 to 3
+     - Each bulk-delay SRAM writes its two samples on port 0 in the first two cycles of 1, 2 and 3
+       whose LMS re-read belongs to another input.
+   * - c (0 to F - 1)
+     - LMS access c: accumulator read on LMS port 1 and sample re-read on port 0 of one bulk-delay
+       SRAM.
+   * - 4 + t (t = 0 to F - 1)
+     - FIR read of logical tap t on port 1 of every bulk-delay SRAM, newest sample first.
+   * - 6 + t
+     - Multiply of logical tap t in all eight lanes. The working coefficient is read in this cycle.
+   * - F + 7
+     - Lane results valid.
+   * - F + 9
+     - Combiner outputs valid. The output pair enters the stream buffer.
+   * - F + 10
+     - Slicer errors valid and stored for the LMS updates of frame f + 2.
+   * - c + 5
+     - LMS write-back of access c: accumulator written on LMS port 0, working copy written in the
+       lane, visible from cycle c + 6.
+
+The FIR reads of frame f end in cycle F + 3, and its multiplies in cycle F + 5. The next frame's
+first multiply is in its cycle 6, and its first write-back becomes visible in its cycle 6. The
+write-backs that spill from frame f become visible in cycles 0 to 5 of frame f + 1 or in idle
+cycles, always before the first multiply of frame f + 1, and always after the last multiply of frame
+f that reads the same tap. An RTL that keeps these cycle numbers therefore matches the model bit for
+bit whatever the spacing of frames.
+
+Bulk delay
+----------
+
+Each input has a 256-word SRAM that holds one 20-bit sample per word (I in bits 9:0, Q in bits
+19:10). The write address starts at 0 after reset and advances by one per sample, so both samples
+of a frame are written at addresses ``a`` and ``a + 1`` modulo 256, and the newest sample of the
+frame is at ``a + 1``. A count ``W`` of samples written since reset is kept, saturating at 256.
+
+The delay ``D`` of an input is 0 to 192 samples. Frame f reads logical tap t from address
+``a + 1 - D - t`` modulo 256, so tap 0 is the newest sample of the window. The read is *valid* if
+``D + t < W``, with W counted after the frame's own writes. An invalid read gives the sample 0, so
+a sample that was never written since reset reads as zero. The oldest sample that is ever read is
+``192 + F - 1 + 4`` samples behind the write address, well inside the 256 words.
+
+With D = 0 the newest window sample is written in cycle 3 at the latest and read in cycle 4, so an
+address is never written and read in one cycle.
+
+FIR lanes
+---------
+
+Each lane holds F working coefficients in flip-flops, indexed by storage slot ``s``. Input i has a
+tap offset ``off_i`` (0 to F - 1). Logical tap t uses slot ``s = (t + off_i) mod F``. The lane's
+accumulator starts a new sum with the product of tap 0 and adds the others, in one cycle each. The
+26-bit add uses a parallel-prefix carry.
+
+LMS engines
+-----------
+
+Engine ``u_lms_h`` adapts the four lanes of output h and ``u_lms_v`` those of output v. Each keeps
+4F accumulators in its SRAM, one per word, with I in bits 15:0 and Q in bits 31:16. The word of
+lane (i, o) at slot s has address ``4s + i``.
+
+Sweep
+   The sweep index ``q`` (0 to 3) counts frames modulo 4 from the first frame after reset. In frame
+   f, access c is update ``j = qF + c`` of the sweep, which belongs to input ``i = j mod 4`` and
+   logical tap ``t = j div 4``. Both engines perform the same update in the same cycle, so one
+   sample re-read serves both. Every accumulator is visited once per sweep of four frames.
+
+Error and sample of an update
+   The updates of frame f use the errors of the symbol of frame f - 2, and the delay, offset and
+   sample count that frame f - 2 used. The sample is re-read from the address that frame f - 2 read
+   for tap t, with the same validity rule. In the first two frames after reset the error is 0.
+
+Pipeline
+   Access c reads the accumulator and the sample in cycle c, forms the gradient in cycle c + 2, the
+   new accumulator in cycle c + 3, the working copy in cycle c + 4, and writes both back in cycle
+   c + 5. The write-back goes to the address that was read.
+
+Clearing after reset
+   After rst_dsp_n is released, each engine writes 0 to its 4F words, one per cycle, before the
+   first frame can start. The working copies are reset to 0 by rst_dsp_n.
+
+Adaptation delay
+   The delay is counted from the FIR read of the newest sample of a symbol's window (cycle 4 of
+   frame f) to the write-back of the last accumulator updated with that symbol's error (cycle
+   F + 4 of frame f + 2). It is ``3F`` cycles when frames run back to back, 36 cycles at F = 12,
+   against the limit of 6F.
+
+Coefficient access from APB
+---------------------------
+
+APB reaches an accumulator only through its engine. While frames run, an access is attached to the
+word's next visit: the first access c, issued after the request has arrived in clk_dsp, whose
+address is the requested word. A read returns the value written back at that visit. A write
+replaces that visit's write-back value and so also its working copy. Either completes within 4F
+cycles plus the crossing.
+
+When no frame runs, no clearing is in progress and the engine has no write-back pending (six
+cycles after its last access), the access is served directly on the SRAM ports, and no frame starts
+until it has finished. So an access never waits on the sample bus. An access that arrives during
+the clearing sweep waits for its end. An access that is waiting when frames stop is served directly
+once the pipeline has drained.
+
+Delay tracker
+-------------
+
+The tracker of input i follows the energy centroid of the taps of lanes (i, h) and (i, v). It is
+enabled by ``track_en``.
+
+Measurement
+   The tracker reads the working copies of logical taps 0 to F - 1 in order, one tap per cycle, in
+   cycles 6 to F - 1 of successive frames, starting in the first frame of a sweep (q = 0). With
+   ``E_t = wIh^2 + wQh^2 + wIv^2 + wQv^2`` at slot ``(t + off_i) mod F``, it forms
+   ``S = sum E_t`` and ``M = sum t*E_t``. It reads only in cycles 6 and later, so every write-back
+   of the previous frame is visible.
+
+Decision
+   If S = 0 nothing happens. If ``2M > (F + 1)*S`` the centroid lies more than one tap older than
+   the window centre ``(F - 1)/2``, and the tracker requests D + 1. If ``2M < (F - 3)*S`` it
+   requests D - 1. A request that would take D beyond 0 or 192 is refused and sets the input's
+   sticky ``delay_limit`` flag.
+
+Shift
+   A request is applied in the frame N that follows the frame in which tap F - 1 was read. From
+   cycle 4 of frame N the FIR reads use the new D. From cycle 6 the multiplies use the new offset.
+   For D + 1 the offset becomes ``off + 1`` and the entering slot is the old ``off``. For D - 1
+   the offset becomes ``off - 1`` and the entering slot is the new offset (both modulo F). The
+   window then holds the same samples at the same coefficients, except the tap that leaves, and
+   coefficients are never moved.
+
+Entering slot
+   The working copy of the entering slot is 0 from cycle 6 of frame N, in both lanes. Updates issued
+   in frames N and N + 1 carry errors and offsets from before the shift. One of them whose slot is
+   the entering slot writes 0 to the accumulator and the working copy. The first update of the
+   entering slot issued from frame N + 2 on reads its accumulator as 0. Other updates in flight
+   complete normally, at the address that they read.
+
+Rate
+   After a shift the tracker skips the next sweep's measurement, so two shifts of one input are at
+   least seven frames apart and every slot has been visited with the new offset in between.
+
+Delay load
+   A value written to an input's DELAY register is applied at the next frame start, as D for the
+   reads from cycle 4. It does not change the offset. A load in the same frame as a shift wins, and
+   the shift is dropped.
+
+Sample crossing and FIFOs
+-------------------------
+
+Each FIFO holds eight 20-bit samples and passes Gray-coded pointers through two-flop
+synchronizers. The four FIFOs are written and read in the same cycles. The write decision of all
+four is made from the view of ``u_fifo0``. Because every FIFO holds the same number of samples and
+every synchronized view is pessimistic, no FIFO can overflow.
+
+Samples are accepted in pairs so that the symbol phase is kept. The FIFOs accept samples only while
+the core is ready (see Resets), and acceptance starts and stops at a pair boundary. At the first
+sample of a pair, if fewer than two entries are free, both samples of the pair are dropped in all
+four FIFOs together and the sticky ``fifo_overflow`` flag is set in clk_dsp. The flag is carried by
+a toggle that is synchronized into clk_dsp.
+
+clk_afe must be frequency-locked to ``150 MHz / F``, because the core consumes exactly two samples
+per frame and has no spare rate. A few parts per million of offset fill or empty the FIFO within
+milliseconds.
+
+Stream output
+-------------
+
+``axis_out`` holds up to four output pairs. A pair enters in cycle F + 9 of its frame. When the
+buffer is full the new pair is dropped and the sticky ``stream_overflow`` flag is set. A pair on
+the bus with tvalid high never changes until it is taken.
+
+Control and status crossings
+----------------------------
+
+The control registers live in pclk. Their values reach clk_dsp as one bundle through a toggle
+handshake whose data are held while the request is open. A new transfer is sent after any write to
+CTRL, DELAY or STATUS, and after either reset that clears the handshake ends. The clk_dsp side
+applies a bundle at the next frame start. Status (delays, offsets, sticky flags, state) returns to
+pclk as a snapshot through a second toggle handshake that repeats continuously. Coefficient
+requests use a third toggle handshake, with the response on the return toggle. Single bits use
+``sync_2ff``.
+
+Change the constellation, the step size or the adaptation enables while the stream is stopped.
+Changed during traffic, the symbols in flight at the change can use either value.
+
+Resets
+------
+
+Each domain has its own active-low reset (``rst_dsp_n``, ``rst_afe_n``, ``presetn``), asserted
+asynchronously and released through a ``reset_sync``. Every FIFO end and every handshake end is
+reset by the logical AND of the resets of both its domains, synchronized into its own clock, so
+each reset clears both ends of every crossing it meets and no transfer is replayed after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - rst_afe_n
+     - afe_capture, both ends of the four FIFOs
+     - 3 clk_afe periods (240 ns at F = 12)
+   * - rst_dsp_n
+     - The clk_dsp domain, both ends of the FIFOs and the APB handshakes
+     - 3 clk_afe periods (240 ns at F = 12)
+   * - presetn
+     - apb_regs in pclk, both ends of the APB handshakes
+     - 3 pclk periods (120 ns)
+
+rst_afe_n alone
+   Samples are dropped and the FIFOs are empty, so no frame starts. The frames in flight complete
+   and their outputs are sent. Coefficients, delays and offsets are kept. After release, samples
+   are accepted from the next pair boundary.
+
+rst_dsp_n alone
+   The clk_dsp domain returns to reset: working copies 0, delays 0, offsets 0, sample count 0,
+   sweep index 0, stream buffer empty, sticky flags clear. The FIFOs are emptied. An APB access to a
+   coefficient while rst_dsp_n is asserted, or that is waiting when it is asserted, completes with
+   PSLVERR and has no effect. The control registers keep their values. After release the engines
+   clear their accumulators, apb_regs sends the current control values as a new transfer, and the
+   core is ready when both have happened and ``enable`` is set. Only then do the FIFOs accept
+   samples, so the first frame starts with exactly two samples in every FIFO.
+
+presetn alone
+   The control registers return to their reset values and the handshakes are cleared. The clk_dsp
+   domain keeps running with its last settings until the transfer that follows the release, which
+   carries the reset values (with ``enable`` at 0, so the FIFOs stop accepting and frames stop).
+
+The core is ready when the clearing sweep has ended, a control bundle has arrived since the last
+rst_dsp_n, and ``enable`` is set.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Setup uncertainty
+     - Source
+   * - clk_dsp
+     - 13.333 ns
+     - 40 ns
+     - 0.4 ns
+     - Chip clock generator
+   * - clk_afe
+     - 80 ns at F = 12
+     - 40 ns
+     - 1.6 ns
+     - Forwarded with the sample bus
+   * - pclk
+     - 40 ns
+     - 40 ns
+     - 0.8 ns
+     - APB clock
+
+Hold uncertainty is 0.05 ns on every clock. The three clocks are mutually asynchronous, and every
+crossing is bounded by set_max_delay of 13.333 ns with the hold check removed.
+
+The sign-off modes are ``func`` and ``shift``. In func, ``scan_en`` and ``test_mode`` are held at 0
+by case analysis. In shift, all three clocks run at 25 MHz and test_mode is held at 1, while scan_en
+is timed. With test_mode at 1 every clock gate is open and every ``reset_sync`` passes its raw reset
+input, so the flops are controlled from the ports. The flow inserts eight scan chains: six on
+clk_dsp, one on clk_afe and one on pclk. No chain crosses clocks or ends on the first stage of a
+synchronizer.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents
+     - Port 0 (read/write)
+     - Port 1 (read)
+   * - ``u_delay0..3/u_sram``
+     - Samples of input i
+     - Sample writes, LMS re-reads
+     - FIR reads
+   * - ``u_lms_h/u_sram``, ``u_lms_v/u_sram``
+     - 4F accumulators of one output
+     - Write-backs, clearing, direct writes
+     - Accumulator reads, direct reads
+
+Each ``sram_256x32`` wraps one ``sky130_sram_1kbyte_1rw1r_32x256_8`` and holds the capture
+registers of both read ports. The kit's model drives read data unknown 1 ns after the next rising
+edge and the Liberty has no arc for that hold time, so timing analysis cannot see the hazard. The
+capture registers are therefore placed against the macro's data pins, with no logic between, and
+clocked within 0.3 ns of the macro's own clock pins. An SRAM is never cleared by reset.
+
+Floorplan
+---------
+
+The outline is a 4:3 rectangle at 46% starting utilization, counted as OpenROAD's
+report_design_area counts it (standard cells and macros over the core). The six SRAMs, 479.78 by
+397.5 um each, stand in two rows of three. Port 1's data pins are on the macro's top edge and port
+0's on its bottom edge. The south row is placed in orientation N and the north row in FS, so both
+rows face their read data into a centre band and their write ports into outer bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column (west to east)
+     - South row (N)
+     - North row (FS)
+   * - 1
+     - ``u_delay0`` (A-H)
+     - ``u_delay2`` (B-H)
+   * - 2
+     - ``u_delay1`` (A-V)
+     - ``u_delay3`` (B-V)
+   * - 3
+     - ``u_lms_h``
+     - ``u_lms_v``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West column, about 240 um
+     - afe_capture, FIFOs, clk_afe domain
+   * - Centre band, about 650 um
+     - The eight lanes against their SRAM's read pins, delay trackers, combiners, slicers and LMS
+       datapaths
+   * - South and north bands, about 80 um
+     - Bulk-delay write and address logic, LMS re-read capture, LMS write-back
+   * - Channel between columns 1 and 2, about 80 um
+     - The framer bus, kept clear by a placement blockage except for its own buffers
+   * - Channel between columns 2 and 3, about 80 um
+     - Re-read data and write-back routes
+   * - East column, about 280 um
+     - axis_out, apb_regs, pclk domain
+
+Signals use met1 to met4. The grid is met1 rails, met4 straps outside the macros and met5 straps
+over everything, with the SRAM rings joined from met5. met5 runs east to west, so the block is fed
+at the met5 strap ends on its west and east edges. For IR analysis each SRAM draws 4 mW.
+
+Clock tree and skew
+-------------------
+
+clk_dsp enters on the east edge at the centre band's height and its trunk runs west along the
+centre band. Port registers and pass-through flops must see 3.0 to 3.5 ns of insertion delay at the
+slow corner, and they and every other unscheduled flop of the clock lie within 0.3 ns of their mean
+arrival. The clk_afe and pclk port registers are held to the same window. Each SRAM's clock pins and
+its capture registers form one sink group. Scheduled groups take one planned offset each, at most
+about 0.8 ns at the slow corner, and no sink is later than 4.0 ns. The lane accumulators get no
+offset.
+
+Timing budgets at the slow corner
+---------------------------------
+
+The SRAM Liberty is typical only, so it is scaled by 1.3 at the slow corner and 0.8 at the fast
+corner. Figures that rest on it are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Available
+   * - SRAM read to capture register
+     - 6.667 - 0.63 (macro output delay, scaled) - 0.4 = 5.6 ns
+   * - Lane accumulator loop (26-bit add and clear mux)
+     - 13.333 - 0.4 = 12.9 ns
+   * - Framer input to pass-through register
+     - 13.333 - 6.7 - 0.4 = 6.2 ns
+   * - Pass-through register to output
+     - 13.333 - 6.0 - 0.4 = 6.9 ns
+   * - Stream output
+     - 13.333 - 5.3 - 0.4 = 7.6 ns
+   * - Sample bus capture
+     - setup 80 - 36 - 1.6 = 42.4 ns. Hold needs about 0.7 ns of added delay against 3.0 to 3.5 ns
+       of insertion.
