@@ -174,6 +174,12 @@ The slave follows APB3. Register accesses complete in the access phase with no w
 Coefficient accesses hold apb_pready low until the engine answers. An access to an unmapped
 address, a coefficient word of 4F or more, or a coefficient while the clk_dsp domain is in reset
 completes with apb_pslverr high, reads 0 and has no effect. So does a write of a delay above 192.
+A write to ID is ignored and completes without error.
+
+rst_dsp_n reaches pclk through a two-flop synchronizer, so a coefficient access that starts within
+two pclk cycles after rst_dsp_n rises can still end with apb_pslverr. STATUS.dsp_reset falls at the
+same time. presetn is released the same way, and a transfer whose setup phase falls into those two
+cycles is served from its access phase with wait states.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -272,8 +278,14 @@ Word w holds lane (i, o) at storage slot s for ``w = 4s + i``. The logical tap o
      - ready
      - The core is ready: clearing done, settings received, enable set
 
-CTRL, DELAY and the write-1-to-clear bits reach clk_dsp through one transfer and act from the next
-frame start. STATUS and the DELAY read fields are a snapshot that is at most a few pclk cycles old.
+CTRL and DELAY reach clk_dsp through one transfer and act from the next frame start. The
+write-1-to-clear bits travel in the same transfer and clear their flags when it arrives. A flag
+whose event falls in that cycle stays set. A DELAY write while STATUS.dsp_reset is set has no
+effect, because that reset sets every delay to 0.
+
+STATUS and the DELAY read fields are a snapshot that is at most a few pclk cycles old. After
+presetn or rst_dsp_n they read 0 until the first snapshot arrives, within eight pclk cycles after
+the reset ends.
 
 Where requests meet
 -------------------
@@ -304,7 +316,8 @@ Where requests meet
    * - FIFO full at the first sample of a pair
      - Both samples dropped in all four FIFOs, STATUS.fifo_overflow set
    * - Stream buffer full when a pair arrives
-     - New pair dropped, STATUS.stream_overflow set. The pair on the bus is kept
+     - New pair dropped, STATUS.stream_overflow set. The pair on the bus is kept. A pair that leaves
+       in the same cycle makes no room for it
    * - Sample write and FIR read of one SRAM address
      - Never in one cycle. The FIR reads a sample at least one cycle after its write
    * - Sample write and LMS re-read of one SRAM

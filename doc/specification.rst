@@ -108,7 +108,8 @@ Combiner
 
 Slicer
    The constellation is set by ``qam`` (0 for 4-QAM, then 16, 64, 256 and 1024-QAM for 4; values 5
-   to 7 act as 4). With ``step = 2^(8 - qam)`` and ``k = 9 - qam``, for I and Q alike,
+   to 7 act as 4, which is 1024-QAM). With ``step = 2^(8 - qam)`` and ``k = 9 - qam``, for I and Q
+   alike,
    ``d = clamp(((y >>> k) << k) + step, -(512 - step), 512 - step)`` and
    ``e = sat_12(d - y)``. The levels are the odd multiples of step up to 512 - step, so every
    constellation spans the same amplitude.
@@ -150,7 +151,7 @@ Frame start
      - Two samples taken from each FIFO. LMS access c = 0 (see below).
    * - 1 to 3
      - Each bulk-delay SRAM writes its two samples on port 0 in the first two cycles of 1, 2 and 3
-       whose LMS re-read belongs to another input.
+       whose LMS re-read belongs to another input, the earlier sample first.
    * - c (0 to F - 1)
      - LMS access c: accumulator read on LMS port 1 and sample re-read on port 0 of one bulk-delay
        SRAM.
@@ -219,9 +220,12 @@ Error and sample of an update
    for tap t, with the same validity rule. In the first two frames after reset the error is 0.
 
 Pipeline
-   Access c reads the accumulator and the sample in cycle c, forms the gradient in cycle c + 2, the
-   new accumulator in cycle c + 3, the working copy in cycle c + 4, and writes both back in cycle
-   c + 5. The write-back goes to the address that was read.
+   Access c reads the accumulator and the sample in cycle c. The sample is registered in cycle
+   c + 2, the gradient is formed in cycle c + 3 and the new accumulator in cycle c + 4. The
+   accumulator and its working copy are written back in cycle c + 5, to the address that was read.
+   An update always starts from the value that the previous update of the same word wrote back,
+   even when that write-back is still in the pipeline (at F = 10 a shift to D - 1 makes two updates
+   of one word four cycles apart), so the result does not depend on the spacing of frames.
 
 Clearing after reset
    After rst_dsp_n is released, each engine writes 0 to its 4F words, one per cycle, before the
@@ -242,11 +246,14 @@ address is the requested word. A read returns the value written back at that vis
 replaces that visit's write-back value and so also its working copy. Either completes within 4F
 cycles plus the crossing.
 
-When no frame runs, no clearing is in progress and the engine has no write-back pending (six
-cycles after its last access), the access is served directly on the SRAM ports, and no frame starts
-until it has finished. So an access never waits on the sample bus. An access that arrives during
-the clearing sweep waits for its end. An access that is waiting when frames stop is served directly
-once the pipeline has drained.
+When no frame runs, no clearing is in progress and the engine has no write-back pending (six cycles
+after its last access), the access is served directly on the SRAM ports, and no frame starts until
+it has finished. So an access never waits on the sample bus. A direct write also sets the lane's
+working copy to the rounded value. A direct read returns the stored word, because the rule for an
+entering slot below applies to sweep visits only. If a frame can start in the cycle in which a
+direct access could begin, the frame starts and the access waits for its visit. An access that
+arrives during the clearing sweep waits for its end. An access that is waiting when frames stop is
+served directly once the pipeline has drained.
 
 Delay tracker
 -------------
@@ -264,8 +271,10 @@ Measurement
 Decision
    If S = 0 nothing happens. If ``2M > (F + 1)*S`` the centroid lies more than one tap older than
    the window centre ``(F - 1)/2``, and the tracker requests D + 1. If ``2M < (F - 3)*S`` it
-   requests D - 1. A request that would take D beyond 0 or 192 is refused and sets the input's
-   sticky ``delay_limit`` flag.
+   requests D - 1. The request is checked against the limits in frame N (below). A request that
+   would take D beyond 0 or 192 is refused there and sets the input's sticky ``delay_limit`` flag.
+   ``track_en`` is sampled when a measurement would start (cycle 6 of a frame with q = 0), and a
+   measurement that has started always completes.
 
 Shift
    A request is applied in the frame N that follows the frame in which tap F - 1 was read. From
@@ -280,16 +289,18 @@ Entering slot
    in frames N and N + 1 carry errors and offsets from before the shift. One of them whose slot is
    the entering slot writes 0 to the accumulator and the working copy. The first update of the
    entering slot issued from frame N + 2 on reads its accumulator as 0. Other updates in flight
-   complete normally, at the address that they read.
+   complete normally, at the address that they read. An APB write attached to one of these updates
+   writes its own value.
 
 Rate
    After a shift the tracker skips the next sweep's measurement, so two shifts of one input are at
-   least seven frames apart and every slot has been visited with the new offset in between.
+   least seven frames apart and every slot has been visited with the new offset in between. A
+   refused or dropped request is not a shift and causes no skip.
 
 Delay load
    A value written to an input's DELAY register is applied at the next frame start, as D for the
    reads from cycle 4. It does not change the offset. A load in the same frame as a shift wins, and
-   the shift is dropped.
+   the shift is dropped without setting ``delay_limit``.
 
 Sample crossing and FIFOs
 -------------------------
@@ -297,7 +308,8 @@ Sample crossing and FIFOs
 Each FIFO holds eight 20-bit samples and passes Gray-coded pointers through two-flop
 synchronizers. The four FIFOs are written and read in the same cycles. The write decision of all
 four is made from the view of ``u_fifo0``. Because every FIFO holds the same number of samples and
-every synchronized view is pessimistic, no FIFO can overflow.
+every synchronized view is pessimistic, no FIFO can overflow. The read side removes two samples at
+a time, so its pointer counts pairs and its Gray code still changes in one bit per step.
 
 Samples are accepted in pairs so that the symbol phase is kept. The FIFOs accept samples only while
 the core is ready (see Resets), and acceptance starts and stops at a pair boundary. At the first
@@ -322,10 +334,12 @@ Control and status crossings
 The control registers live in pclk. Their values reach clk_dsp as one bundle through a toggle
 handshake whose data are held while the request is open. A new transfer is sent after any write to
 CTRL, DELAY or STATUS, and after either reset that clears the handshake ends. The clk_dsp side
-applies a bundle at the next frame start. Status (delays, offsets, sticky flags, state) returns to
-pclk as a snapshot through a second toggle handshake that repeats continuously. Coefficient
-requests use a third toggle handshake, with the response on the return toggle. Single bits use
-``sync_2ff``.
+applies a bundle from the first frame start at or after its arrival, and every later event uses
+those values. The bundle marks each DELAY register written since the previous transfer, and only a
+marked value is loaded, so a write to CTRL or STATUS never moves D. Status (delays, offsets, sticky
+flags, state) returns to pclk as a snapshot through a second toggle handshake that repeats
+continuously. Coefficient requests use a third toggle handshake, with the response on the return
+toggle. Single bits use ``sync_2ff``.
 
 Change the constellation, the step size or the adaptation enables while the stream is stopped.
 Changed during traffic, the symbols in flight at the change can use either value.
@@ -356,8 +370,9 @@ each reset clears both ends of every crossing it meets and no transfer is replay
 
 rst_afe_n alone
    Samples are dropped and the FIFOs are empty, so no frame starts. The frames in flight complete
-   and their outputs are sent. Coefficients, delays and offsets are kept. After release, samples
-   are accepted from the next pair boundary.
+   and their outputs are sent. Coefficients, delays and offsets are kept. The drop toggle and its
+   edge detector in clk_dsp are cleared together, so the reset sets no sticky flag. After release,
+   samples are accepted from the next pair boundary.
 
 rst_dsp_n alone
    The clk_dsp domain returns to reset: working copies 0, delays 0, offsets 0, sample count 0,

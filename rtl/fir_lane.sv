@@ -1,0 +1,124 @@
+// FIR multiply-accumulate lane
+
+module fir_lane #(
+    parameter int TAPS = 12
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+
+    // Multiply and accumulate
+    input  logic [19:0] sample,
+    input  logic [3:0]  multiply_slot,
+    input  logic        accumulate_first,
+    output logic [25:0] result_i,
+    output logic [25:0] result_q,
+
+    // Working-copy writes
+    input  logic        copy_write,
+    input  logic [3:0]  copy_slot,
+    input  logic [19:0] copy_value,
+    input  logic        clear,
+    input  logic [3:0]  clear_slot,
+
+    // Tracker read port
+    input  logic [3:0]  probe_slot,
+    output logic [19:0] probe_coef
+);
+
+    logic               bank_enable;
+    logic               bank_clk;
+    logic [19:0]        coef [TAPS];
+    logic [19:0]        weight;
+
+    logic signed [9:0]  sample_i;
+    logic signed [9:0]  sample_q;
+    logic signed [9:0]  weight_i;
+    logic signed [9:0]  weight_q;
+    logic signed [19:0] product_ii;
+    logic signed [19:0] product_qq;
+    logic signed [19:0] product_iq;
+    logic signed [19:0] product_qi;
+    logic signed [19:0] term_i;
+    logic signed [19:0] term_q;
+    logic [25:0]        addend_i;
+    logic [25:0]        addend_q;
+    logic [25:0]        sum_i;
+    logic [25:0]        sum_q;
+
+    // Working-copy bank on its own gated clock
+    assign bank_enable = copy_write || clear;
+
+    clock_gate u_bank_gate (
+        .clk         (clk),
+        .enable      (bank_enable),
+        .test_enable (test_mode),
+        .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int slot = 0; slot < TAPS; slot++) begin
+                coef[slot] <= '0;
+            end
+        end else begin
+            for (int slot = 0; slot < TAPS; slot++) begin
+                if (clear && clear_slot == 4'(slot)) begin
+                    coef[slot] <= '0;
+                end else if (copy_write && copy_slot == 4'(slot)) begin
+                    coef[slot] <= copy_value;
+                end
+            end
+        end
+    end
+
+    assign probe_coef = coef[probe_slot];
+
+    // Complex product of sample and working coefficient
+    assign weight = coef[multiply_slot];
+    assign sample_i = sample[9:0];
+    assign sample_q = sample[19:10];
+    assign weight_i = weight[9:0];
+    assign weight_q = weight[19:10];
+    assign product_ii = sample_i * weight_i;
+    assign product_qq = sample_q * weight_q;
+    assign product_iq = sample_i * weight_q;
+    assign product_qi = sample_q * weight_i;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            term_i <= '0;
+            term_q <= '0;
+        end else begin
+            term_i <= product_ii - product_qq;
+            term_q <= product_iq + product_qi;
+        end
+    end
+
+    // Accumulate, starting a new sum with tap 0
+    assign addend_i = accumulate_first ? 26'd0 : result_i;
+    assign addend_q = accumulate_first ? 26'd0 : result_q;
+
+    prefix_adder #(.WIDTH(26)) u_add_i (
+        .a   (addend_i),
+        .b   (26'(term_i)),
+        .sum (sum_i)
+    );
+
+    prefix_adder #(.WIDTH(26)) u_add_q (
+        .a   (addend_q),
+        .b   (26'(term_q)),
+        .sum (sum_q)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_i <= '0;
+            result_q <= '0;
+        end else begin
+            result_i <= sum_i;
+            result_q <= sum_q;
+        end
+    end
+
+endmodule
