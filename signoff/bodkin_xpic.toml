@@ -1,0 +1,80 @@
+include = "signoff/bodkin_xpic.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/sky130hd/bodkin_xpic/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/bodkin_xpic/base/6_final.odb"
+gds = "build/flow/results/sky130hd/bodkin_xpic/base/6_final.gds"
+
+# SRAM: run-time views from scripts/sram_views.tcl (make views), the kit's GDS and model
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+model = ["tb/sram_macro_model.sv"]
+lib = { slow = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib", typical = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib", fast = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["u_*u_sram*u_macro/addr0*", "u_*u_sram*u_macro/addr1*", "u_*u_sram*u_macro/wmask0*"]
+reason = "The SRAM Liberty limits these pins to 0.04 ns, beyond its own table of input slews and beyond any cell at the slow corner. The run-time views drop the limit and the SDC's design-wide max transition holds them."
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in at the floorplan and stitched into eight chains after placement. The scan ports stand in the RTL, outputs tied low until then."
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo*.wr_gray*", "u_fifo*.rd_gray*"]
+reason = "Gray-coded FIFO pointers between clk_afe and clk_dsp, one bit changing per step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo*.mem*"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs*toggle*"]
+reason = "Toggle of the APB request and acknowledge handshakes between pclk and clk_dsp"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs*hold*"]
+reason = "Handshake data, held stable from the request toggle to its acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["*u_sync*"]
+reason = "Single status and control bits through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_afe_n", "presetn"]
+modes = ["func"]
+reason = "Each reset is asserted asynchronously and released through a reset_sync in every domain it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_afe_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses each reset_sync, so in shift the reset ports drive the flops directly under the tester's control; release through reset_sync is judged in func"
+
+# Supply feed: both ends of every met5 strap, where the chip grid meets the block.
+# Printed by flow/power_sources.tcl from the floorplan; refresh it when the outline moves.
+[power]
+sources.VDD = [["met5", 1.00, 1697.28], ["met5", 2333.96, 1697.28], ["met5", 1.00, 1642.88], ["met5", 2333.96, 1642.88], ["met5", 1.00, 1588.48], ["met5", 2333.96, 1588.48], ["met5", 1.00, 1534.08], ["met5", 2333.96, 1534.08], ["met5", 1.00, 1479.68], ["met5", 2333.96, 1479.68], ["met5", 1.00, 1425.28], ["met5", 2333.96, 1425.28], ["met5", 1.00, 1370.88], ["met5", 2333.96, 1370.88], ["met5", 1.00, 1316.48], ["met5", 2333.96, 1316.48], ["met5", 1.00, 1262.08], ["met5", 2333.96, 1262.08], ["met5", 1.00, 1207.68], ["met5", 2333.96, 1207.68], ["met5", 1.00, 1153.28], ["met5", 2333.96, 1153.28], ["met5", 1.00, 1098.88], ["met5", 2333.96, 1098.88], ["met5", 1.00, 1044.48], ["met5", 2333.96, 1044.48], ["met5", 1.00, 990.08], ["met5", 2333.96, 990.08], ["met5", 1.00, 935.68], ["met5", 2333.96, 935.68], ["met5", 1.00, 881.28], ["met5", 2333.96, 881.28], ["met5", 1.00, 826.88], ["met5", 2333.96, 826.88], ["met5", 1.00, 772.48], ["met5", 2333.96, 772.48], ["met5", 1.00, 718.08], ["met5", 2333.96, 718.08], ["met5", 1.00, 663.68], ["met5", 2333.96, 663.68], ["met5", 1.00, 609.28], ["met5", 2333.96, 609.28], ["met5", 1.00, 554.88], ["met5", 2333.96, 554.88], ["met5", 1.00, 500.48], ["met5", 2333.96, 500.48], ["met5", 1.00, 446.08], ["met5", 2333.96, 446.08], ["met5", 1.00, 391.68], ["met5", 2333.96, 391.68], ["met5", 1.00, 337.28], ["met5", 2333.96, 337.28], ["met5", 1.00, 282.88], ["met5", 2333.96, 282.88], ["met5", 1.00, 228.48], ["met5", 2333.96, 228.48], ["met5", 1.00, 174.08], ["met5", 2333.96, 174.08], ["met5", 1.00, 119.68], ["met5", 2333.96, 119.68], ["met5", 1.00, 65.28], ["met5", 2333.96, 65.28]]
+sources.VSS = [["met5", 1.00, 1724.48], ["met5", 2333.96, 1724.48], ["met5", 1.00, 1670.08], ["met5", 2333.96, 1670.08], ["met5", 1.00, 1615.68], ["met5", 2333.96, 1615.68], ["met5", 1.00, 1561.28], ["met5", 2333.96, 1561.28], ["met5", 1.00, 1506.88], ["met5", 2333.96, 1506.88], ["met5", 1.00, 1452.48], ["met5", 2333.96, 1452.48], ["met5", 1.00, 1398.08], ["met5", 2333.96, 1398.08], ["met5", 1.00, 1343.68], ["met5", 2333.96, 1343.68], ["met5", 1.00, 1289.28], ["met5", 2333.96, 1289.28], ["met5", 1.00, 1234.88], ["met5", 2333.96, 1234.88], ["met5", 1.00, 1180.48], ["met5", 2333.96, 1180.48], ["met5", 1.00, 1126.08], ["met5", 2333.96, 1126.08], ["met5", 1.00, 1071.68], ["met5", 2333.96, 1071.68], ["met5", 1.00, 1017.28], ["met5", 2333.96, 1017.28], ["met5", 1.00, 962.88], ["met5", 2333.96, 962.88], ["met5", 1.00, 908.48], ["met5", 2333.96, 908.48], ["met5", 1.00, 854.08], ["met5", 2333.96, 854.08], ["met5", 1.00, 799.68], ["met5", 2333.96, 799.68], ["met5", 1.00, 745.28], ["met5", 2333.96, 745.28], ["met5", 1.00, 690.88], ["met5", 2333.96, 690.88], ["met5", 1.00, 636.48], ["met5", 2333.96, 636.48], ["met5", 1.00, 582.08], ["met5", 2333.96, 582.08], ["met5", 1.00, 527.68], ["met5", 2333.96, 527.68], ["met5", 1.00, 473.28], ["met5", 2333.96, 473.28], ["met5", 1.00, 418.88], ["met5", 2333.96, 418.88], ["met5", 1.00, 364.48], ["met5", 2333.96, 364.48], ["met5", 1.00, 310.08], ["met5", 2333.96, 310.08], ["met5", 1.00, 255.68], ["met5", 2333.96, 255.68], ["met5", 1.00, 201.28], ["met5", 2333.96, 201.28], ["met5", 1.00, 146.88], ["met5", 2333.96, 146.88], ["met5", 1.00, 92.48], ["met5", 2333.96, 92.48], ["met5", 1.00, 38.08], ["met5", 2333.96, 38.08]]
