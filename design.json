@@ -29,8 +29,8 @@
     },
     {
       "port": "clk_afe",
-      "period_ns": 80.0,
-      "target_ns": 80.0
+      "period_ns": 66.667,
+      "target_ns": 66.667
     },
     {
       "port": "pclk",
@@ -92,7 +92,7 @@
   },
   "goal": {
     "figure": "bench_cycles_per_symbol",
-    "claimed": 12
+    "claimed": 10
   },
   "lineage": {
     "kind": "own",

@@ -3,7 +3,7 @@ Bodkin-XPIC interface
 
 This is what you see at the ports and registers of ``bodkin_xpic``. The datapath, the frame
 schedule and the number formats are in the specification (doc/specification.rst). ``F`` is the
-parameter ``TAPS`` (default 12).
+parameter ``TAPS`` (default 10).
 
 Ports
 -----

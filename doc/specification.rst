@@ -13,33 +13,38 @@ verified from.
 Sizing
 ------
 
-``TAPS`` is the only sizing parameter. It is a parameter of the top module with a default of 12 and
+``TAPS`` is the only sizing parameter. It is a parameter of the top module with a default of 10 and
 a legal range of 10 to 14. In this document ``F`` stands for ``TAPS``.
+
+The default comes from the trial synthesis (runs/trial_synthesis.rst). The RTL maps to 49,605 cells
+at TAPS = 10, 50,952 at 12 and 54,302 at 14, and the default is the legal value whose count lies
+nearest the planned 40,000. Most cells sit in the lane multipliers and the trackers' squarers, whose
+number does not depend on TAPS, so the count changes little with it.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-     - At F = 12
+     - At F = 10
    * - Taps per filter
      - F
-     - 12
+     - 10
    * - Frame length, clk_dsp cycles
      - F
-     - 12
+     - 10
    * - Symbol rate
      - 75 MHz / F
-     - 6.25 Mbaud
+     - 7.5 Mbaud
    * - clk_afe frequency
      - 150 MHz / F
-     - 12.5 MHz (80 ns)
+     - 15 MHz (66.667 ns)
    * - Coefficients per LMS engine
      - 4F
      - 48
    * - Adaptation delay
      - 3F cycles (limit 6F)
-     - 36 cycles
+     - 30 cycles
 
 Data flow
 ---------
@@ -234,7 +239,7 @@ Clearing after reset
 Adaptation delay
    The delay is counted from the FIR read of the newest sample of a symbol's window (cycle 4 of
    frame f) to the write-back of the last accumulator updated with that symbol's error (cycle
-   F + 4 of frame f + 2). It is ``3F`` cycles when frames run back to back, 36 cycles at F = 12,
+   F + 4 of frame f + 2). It is ``3F`` cycles when frames run back to back, 30 cycles at F = 10,
    against the limit of 6F.
 
 Coefficient access from APB
@@ -360,10 +365,10 @@ each reset clears both ends of every crossing it meets and no transfer is replay
      - Minimum length
    * - rst_afe_n
      - afe_capture, both ends of the four FIFOs
-     - 3 clk_afe periods (240 ns at F = 12)
+     - 3 clk_afe periods (200 ns at F = 10)
    * - rst_dsp_n
      - The clk_dsp domain, both ends of the FIFOs and the APB handshakes
-     - 3 clk_afe periods (240 ns at F = 12)
+     - 3 clk_afe periods (200 ns at F = 10)
    * - presetn
      - apb_regs in pclk, both ends of the APB handshakes
      - 3 pclk periods (120 ns)
@@ -408,7 +413,7 @@ Clocks and modes
      - 0.4 ns
      - Chip clock generator
    * - clk_afe
-     - 80 ns at F = 12
+     - 66.667 ns at F = 10
      - 40 ns
      - 1.6 ns
      - Forwarded with the sample bus

@@ -14,10 +14,6 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     output logic [31:0] dout1
 );
 
-    // Output timing of the kit's model
-    localparam realtime ReadDelay = 3ns;
-    localparam realtime HoldTime = 1ns;
-
     logic [31:0] memory [256];
 
     logic        select0_n;
@@ -28,21 +24,21 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     logic        select1_n;
     logic [7:0]  address1;
 
-    // Register port 0 and invalidate its output after the hold time
+    // Register port 0 and drop its output 1 ns after the edge, as the kit's model does
     always @(posedge clk0) begin
         select0_n <= csb0;
         write0_n <= web0;
         mask0 <= wmask0;
         address0 <= addr0;
         data0 <= din0;
-        dout0 <= #(HoldTime) 'x;
+        dout0 <= #1ns 'x;
     end
 
     // Register port 1 and invalidate its output after the hold time
     always @(posedge clk1) begin
         select1_n <= csb1;
         address1 <= addr1;
-        dout1 <= #(HoldTime) 'x;
+        dout1 <= #1ns 'x;
     end
 
     // Write port 0 bytes at the falling edge
@@ -56,17 +52,17 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
         end
     end
 
-    // Read port 0 after the falling edge
+    // Read port 0 3 ns after the falling edge
     always @(negedge clk0) begin
         if (!select0_n && write0_n) begin
-            dout0 <= #(ReadDelay) memory[address0];
+            dout0 <= #3ns memory[address0];
         end
     end
 
-    // Read port 1 after the falling edge
+    // Read port 1 3 ns after the falling edge
     always @(negedge clk1) begin
         if (!select1_n) begin
-            dout1 <= #(ReadDelay) memory[address1];
+            dout1 <= #3ns memory[address1];
         end
     end
 
