@@ -14,7 +14,7 @@ from model.bodkin_model import (CTRL_ADDRESS, COEF_H_ADDRESS, COEF_V_ADDRESS, DE
                                 STATUS_ADDRESS, Xpic, pack_pair, to_unsigned)
 from model.channel import Link, qam_levels, quantize, random_symbols
 
-TAPS = 12
+TAPS = 10
 SCALE = 0.55
 CENTRE_SLOT = 5
 PAUSE_CYCLES = 400
@@ -218,7 +218,7 @@ def make_converge1024():
     frames = 5000
     switch = 2000
     rng = np.random.default_rng(1024)
-    link = dual_link(rng, echo=0.6)
+    link = dual_link(rng, echo=0.3)
     low = random_symbols(rng, 2 * frames, 1).reshape(2, frames)
     high = random_symbols(rng, 2 * frames, 4).reshape(2, frames)
     case = Case("converge1024", "16-QAM acquisition, then 1024-QAM from frame %d, noise 42 dB" % switch)
@@ -275,9 +275,9 @@ def make_tracker():
     delays = [4 - move for move in moves]
     case.start(coefficients, ctrl_word(track=1, qam=1, mu_shift=10), delays=delays)
 
-    # Find the third shift of input 2 and place a load on it
+    # Find the third shift of input 0 and place a load on it
     shifts = simulate(case).model.shifts
-    load_frame = [shift.frame for shift in shifts if shift.input == 2][2]
+    load_frame = [shift.frame for shift in shifts if shift.input == 0][2]
 
     def reload(model):
         accesses = [(READ, DELAY_ADDRESS + 4 * lane_input, 0) for lane_input in range(4)]
@@ -335,11 +335,11 @@ def make_apbcoef():
     case.start(centre_start(), ctrl_word(qam=1, mu_shift=10))
     case.traced_words = [(0, 4 * CENTRE_SLOT + 0), (1, 4 * 7 + 3)]
     watched = [(0, 4 * CENTRE_SLOT + 0), (0, 4 * 6 + 0), (0, 4 * 4 + 1), (0, 4 * 5 + 2),
-               (1, 4 * CENTRE_SLOT + 1), (1, 4 * 6 + 1), (1, 4 * 7 + 3), (1, 47)]
+               (1, 4 * CENTRE_SLOT + 1), (1, 4 * 6 + 1), (1, 4 * 7 + 3), (1, 4 * TAPS - 1)]
     reads = [(READ, coefficient_address(engine, word), 0) for engine, word in watched]
     writes = [(WRITE, coefficient_address(0, 4 * 6 + 0), pack_pair(-900, 450, 16)),
               (WRITE, coefficient_address(1, 4 * 5 + 2), pack_pair(1200, -700, 16)),
-              (WRITE, coefficient_address(1, 47), pack_pair(-32768, 32767, 16))]
+              (WRITE, coefficient_address(1, 4 * TAPS - 1), pack_pair(-32768, 32767, 16))]
 
     def nudge(model):
         value = model.accumulators[0][4 * CENTRE_SLOT + 0]
@@ -350,7 +350,7 @@ def make_apbcoef():
                    (200 * 2, lambda model: writes),
                    (200 * 2, lambda model: reads),
                    (200 * 2, PAUSE, 0, 0),
-                   (201 * 2, WRITE, coefficient_address(1, 47), 0),
+                   (201 * 2, WRITE, coefficient_address(1, 4 * TAPS - 1), 0),
                    (201 * 2, lambda model: reads),
                    (203 * 2, lambda model: reads),
                    (450 * 2, lambda model: reads),

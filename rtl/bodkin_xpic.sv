@@ -1,7 +1,7 @@
 // Bodkin-XPIC top
 
 module bodkin_xpic #(
-    parameter int TAPS = 12
+    parameter int TAPS = 10
 ) (
     // Sample bus
     input  logic        clk_afe,

@@ -4,7 +4,8 @@
 
 module bodkin_xpic_tb;
 
-  localparam int TAPS = 12;
+  // Must equal the default of the design's TAPS, which ID bits 7:0 report
+  localparam int TAPS = 10;
   localparam int WORDS = 4 * TAPS;
   localparam int MAX_SAMPLES = 16384;
   localparam int MAX_OUTPUTS = 8192;
@@ -94,8 +95,8 @@ module bodkin_xpic_tb;
   real dsp_period = 13.333;
   real dsp_high = 6.666;
   real dsp_low = 6.667;
-  real afe_nominal = 79.998;
-  real afe_period = 79.998;
+  real afe_nominal = 13.333 * real'(TAPS) / 2.0;
+  real afe_period = 13.333 * real'(TAPS) / 2.0;
   real afe_jitter = 0.3;
   real afe_data_delay = 10.0;
   real pclk_phase = 7.0;
@@ -193,8 +194,8 @@ module bodkin_xpic_tb;
                              name, n_samples, n_outputs));
       finish_run();
     end
-    if (info[31] != 0 && int'(info[31]) != TAPS) begin
-      report_error($sformatf("case %s is made for TAPS = %0d", name, info[31]));
+    if (int'(info[31]) != TAPS) begin
+      report_error($sformatf("case %s is made for TAPS = %0d, the bench for %0d", name, info[31], TAPS));
       finish_run();
     end
     $readmemh({folder, "samples.hex"}, samples, 0, n_samples - 1);
@@ -261,7 +262,7 @@ module bodkin_xpic_tb;
   longint afe_edges = 0;
   longint afe_case_words = 0;
   int afe_fast_edges = 0;
-  real afe_fast_period = 60.0;
+  real afe_fast_period = 0.0;
 
   task automatic load_afe_bus();
     if (afe_junk_left > 0 || !afe_from_case) begin
@@ -281,6 +282,7 @@ module bodkin_xpic_tb;
     real jitter_now;
     real jitter_next;
     real period;
+    real data_delay;
     jitter_now = 0.0;
     wait (configured);
     forever begin
@@ -295,14 +297,17 @@ module bodkin_xpic_tb;
       afe_registered_position = afe_bus_position;
       if (afe_bus_position >= 0)
         afe_case_words++;
-      #(afe_data_delay);
-      load_afe_bus();
       period = afe_period;
       if (afe_fast_edges > 0) begin
         period = afe_fast_period;
         afe_fast_edges--;
       end
-      #(period / 2.0 - afe_data_delay);
+
+      // Change the bus within the high phase, which the fast stretch can make shorter than the sample delay
+      data_delay = afe_data_delay < period / 2.0 - 1.0 ? afe_data_delay : period / 2.0 - 1.0;
+      #(data_delay);
+      load_afe_bus();
+      #(period / 2.0 - data_delay);
       clk_afe = 1'b0;
       if (afe_stop_at >= 0 && afe_registered_position == afe_stop_at) begin
         afe_stop_at = -1;
@@ -665,7 +670,7 @@ module bodkin_xpic_tb;
 
   task automatic wait_afe_stopped(input string what);
     longint limit;
-    limit = dsp_cycle + longint'(afe_stop_at) * 8 - longint'(afe_position) * 8 + 4000;
+    limit = dsp_cycle + longint'(afe_stop_at - afe_position) * TAPS + 4000;
     while (afe_run) begin
       @(posedge clk_dsp);
       if (dsp_cycle > limit) begin
@@ -768,6 +773,17 @@ module bodkin_xpic_tb;
     else if (!slverr && data !== value)
       report_error($sformatf("write in the first cycle after presetn was lost, CTRL reads 0x%08x", data));
     apb_write(ADDR_CTRL, CTRL_RESET);
+  endtask
+
+  // The bench's sizes hold only for the design's own TAPS
+  task automatic check_taps();
+    logic [31:0] data;
+    apb_read(ADDR_ID, data);
+    $display("INFO ID 0x%08x: design TAPS %0d, bench TAPS %0d, case TAPS %0d", data, data[7:0], TAPS, info[31]);
+    if (int'(data[7:0]) != TAPS || int'(info[31]) != TAPS) begin
+      report_error($sformatf("TAPS differs: design %0d, bench %0d, case %0d", data[7:0], TAPS, info[31]));
+      finish_run();
+    end
   endtask
 
   task automatic check_reset_values(input string what);
@@ -1126,10 +1142,10 @@ module bodkin_xpic_tb;
       report_error("direct write of zero did not take");
   endtask
 
-  // Accesses that race the last write-backs before the stream stops. Words 44 to 47 are updated by the
-  // last accesses of a frame of sweep index 3, so the stop leaves a multiple of four frames. A write must
-  // survive and a read must return the value that stays, whether it is attached to the last visit or
-  // served directly after the pipeline has drained.
+  // Accesses that race the last write-backs before the stream stops. Words 4F - 4 to 4F - 1 are updated by
+  // the last accesses of a frame of sweep index 3, so the stop leaves a multiple of four frames. A write
+  // must survive and a read must return the value that stays, whether it is attached to the last visit or
+  // served directly after the pipeline has drained. The access time is swept over the last three frames.
   task automatic race_last_writebacks();
     logic [31:0] value;
     logic [31:0] data;
@@ -1142,7 +1158,7 @@ module bodkin_xpic_tb;
       afe_stop_at = stop;
       resume_stream();
       wait_outputs(stop / 2 - 3, "race with the last write-backs");
-      dsp_cycles((trial * 5) % 37);
+      dsp_cycles((trial * 5) % (3 * TAPS + 1));
       value = random32();
       if (trial % 2 == 0)
         apb_write(address, value);
@@ -1628,6 +1644,7 @@ module bodkin_xpic_tb;
     join
     #(6.0 * afe_nominal);
     stop_afe_clock();
+    check_taps();
     check_reset_values("power-on reset");
 
     if (test_name == "workload")
