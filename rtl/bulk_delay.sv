@@ -261,7 +261,10 @@ module bulk_delay #(
             record_last <= '0;
             record_before <= '0;
         end else if (frame_end) begin
-            record_last <= '{base: frame_base, span: frame_span, offset: offset_now};
+            // Assign field by field, because Icarus cannot parse a named assignment pattern
+            record_last.base <= frame_base;
+            record_last.span <= frame_span;
+            record_last.offset <= offset_now;
             record_before <= record_last;
         end
     end

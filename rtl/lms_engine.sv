@@ -94,7 +94,9 @@ module lms_engine #(
     } access_tag_t;
 
     access_tag_t        issue_tag;
-    access_tag_t        tag [1:4];
+
+    // Pack the tag array, because Icarus fails on a member select of an unpacked array element
+    access_tag_t [4:1]  tag;
 
     logic               coef_mine;
     logic               coef_attached;
@@ -141,6 +143,7 @@ module lms_engine #(
     logic               write_zero;
     logic               read_zero;
 
+    logic [4:0]         forward_age;
     logic [31:0]        history [4];
     logic [31:0]        forward_word;
     logic [31:0]        accumulator_word;
@@ -314,13 +317,16 @@ module lms_engine #(
     assign read_zero = pending_hit && !early_update;
 
     // Take a pending write-back of the same word in place of the stored one
+    // The field is copied out first, because Icarus cannot index a struct member with a variable.
+    assign forward_age = tag[4].forward;
+
     always_comb begin
         forward_word = held_word;
-        if (tag[4].forward[0]) begin
+        if (forward_age[0]) begin
             forward_word = writeback_value;
         end
         for (int age = 2; age <= 5; age++) begin
-            if (tag[4].forward[age-1]) begin
+            if (forward_age[age-1]) begin
                 forward_word = history[age-2];
             end
         end
