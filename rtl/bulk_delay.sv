@@ -22,7 +22,7 @@ module bulk_delay #(
     input  logic        fir_valid,
     input  logic [3:0]  fir_tap,
     output logic [19:0] fir_sample,
-    output logic [3:0]  multiply_slot,
+    output logic [TAPS-1:0] multiply_select,
 
     // LMS re-reads
     input  logic        access_valid,
@@ -245,13 +245,15 @@ module bulk_delay #(
     assign fir_sample = p1_rdata[19:0] & {20{fir_ok[1]}};
 
     // Slot of the multiply, switched to the new offset at the first multiply
+    // Keep it one-hot and rotate it, so that each lane's coefficient select is a
+    // register driving a plain AND-OR rather than a decoder with a fanout of 45.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            multiply_slot <= '0;
+            multiply_select <= TAPS'(1);
         end else if (slot_load) begin
-            multiply_slot <= offset_now;
+            multiply_select <= TAPS'(1) << offset_now;
         end else begin
-            multiply_slot <= (multiply_slot == LAST_SLOT) ? 4'd0 : multiply_slot + 4'd1;
+            multiply_select <= {multiply_select[TAPS-2:0], multiply_select[TAPS-1]};
         end
     end
 

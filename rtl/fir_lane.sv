@@ -9,7 +9,7 @@ module fir_lane #(
 
     // Multiply and accumulate
     input  logic [19:0] sample,
-    input  logic [3:0]  multiply_slot,
+    input  logic [TAPS-1:0] multiply_select,
     input  logic        accumulate_first,
     output logic [25:0] result_i,
     output logic [25:0] result_q,
@@ -74,8 +74,15 @@ module fir_lane #(
 
     assign probe_coef = coef[probe_slot];
 
+    // Select the working coefficient of this multiply
+    always_comb begin
+        weight = '0;
+        for (int slot = 0; slot < TAPS; slot++) begin
+            weight = weight | (coef[slot] & {20{multiply_select[slot]}});
+        end
+    end
+
     // Complex product of sample and working coefficient
-    assign weight = coef[multiply_slot];
     assign sample_i = sample[9:0];
     assign sample_q = sample[19:10];
     assign weight_i = weight[9:0];
