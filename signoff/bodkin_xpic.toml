@@ -6,7 +6,7 @@ synth = "build/flow/results/sky130hd/bodkin_xpic/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/bodkin_xpic/base/6_final.odb"
 gds = "build/flow/results/sky130hd/bodkin_xpic/base/6_final.gds"
 
-# SRAM: run-time views from scripts/sram_views.tcl (make views), the kit's GDS and model
+# SRAM: run-time views from scripts/sram_views.tcl (make views), the kit's GDS, the bench's model
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
@@ -37,29 +37,33 @@ reason = "Scan flops are swapped in at the floorplan and stitched into eight cha
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo*.wr_gray*", "u_fifo*.rd_gray*"]
+from = ["u_fifo*.g_wr_sync*.u_sync.d", "u_fifo*.g_rd_sync*.u_sync.d"]
 reason = "Gray-coded FIFO pointers between clk_afe and clk_dsp, one bit changing per step"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.bundle_toggle", "u_apb.bundle_ack", "u_apb.coef_toggle_pclk", "u_apb.coef_answer", "u_apb.snapshot_toggle", "u_apb.snapshot_ack"]
+reason = "Request and acknowledge toggles of the APB handshakes between pclk and clk_dsp"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready", "drop_toggle"]
+reason = "Core-ready level into clk_afe and the FIFO drop toggle into clk_dsp, each through sync_2ff"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_fifo*.mem*"]
+from = ["u_fifo*.entries"]
 reason = "FIFO words, read only after the synchronized write pointer shows them written"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs*toggle*"]
-reason = "Toggle of the APB request and acknowledge handshakes between pclk and clk_dsp"
+scheme = "qualified"
+from = ["u_apb.bundle_control", "u_apb.bundle_load", "u_apb.bundle_delay", "u_apb.bundle_clear", "u_apb.request_engine", "u_apb.request_word", "u_apb.request_write", "u_apb.request_wdata"]
+reason = "Settings bundle and coefficient request, held in pclk from the request toggle until its acknowledge and taken in clk_dsp on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs*hold*"]
-reason = "Handshake data, held stable from the request toggle to its acknowledge"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*"]
-to = ["*u_sync*"]
-reason = "Single status and control bits through sync_2ff"
+from = ["u_apb.snapshot_ready", "u_apb.snapshot_offset", "u_apb.snapshot_flags", "u_apb.snapshot_delay", "u_apb.coef_answer_data"]
+reason = "Status snapshot and coefficient answer, held in clk_dsp from the answer toggle until its acknowledge and taken in pclk on the synchronized toggle"
 
 [[crossing]]
 scheme = "reset"
@@ -76,5 +80,5 @@ reason = "test_mode bypasses each reset_sync, so in shift the reset ports drive 
 # Supply feed: both ends of every met5 strap, where the chip grid meets the block.
 # Printed by flow/power_sources.tcl from the floorplan; refresh it when the outline moves.
 [power]
-sources.VDD = [["met5", 1.00, 1697.28], ["met5", 2333.96, 1697.28], ["met5", 1.00, 1642.88], ["met5", 2333.96, 1642.88], ["met5", 1.00, 1588.48], ["met5", 2333.96, 1588.48], ["met5", 1.00, 1534.08], ["met5", 2333.96, 1534.08], ["met5", 1.00, 1479.68], ["met5", 2333.96, 1479.68], ["met5", 1.00, 1425.28], ["met5", 2333.96, 1425.28], ["met5", 1.00, 1370.88], ["met5", 2333.96, 1370.88], ["met5", 1.00, 1316.48], ["met5", 2333.96, 1316.48], ["met5", 1.00, 1262.08], ["met5", 2333.96, 1262.08], ["met5", 1.00, 1207.68], ["met5", 2333.96, 1207.68], ["met5", 1.00, 1153.28], ["met5", 2333.96, 1153.28], ["met5", 1.00, 1098.88], ["met5", 2333.96, 1098.88], ["met5", 1.00, 1044.48], ["met5", 2333.96, 1044.48], ["met5", 1.00, 990.08], ["met5", 2333.96, 990.08], ["met5", 1.00, 935.68], ["met5", 2333.96, 935.68], ["met5", 1.00, 881.28], ["met5", 2333.96, 881.28], ["met5", 1.00, 826.88], ["met5", 2333.96, 826.88], ["met5", 1.00, 772.48], ["met5", 2333.96, 772.48], ["met5", 1.00, 718.08], ["met5", 2333.96, 718.08], ["met5", 1.00, 663.68], ["met5", 2333.96, 663.68], ["met5", 1.00, 609.28], ["met5", 2333.96, 609.28], ["met5", 1.00, 554.88], ["met5", 2333.96, 554.88], ["met5", 1.00, 500.48], ["met5", 2333.96, 500.48], ["met5", 1.00, 446.08], ["met5", 2333.96, 446.08], ["met5", 1.00, 391.68], ["met5", 2333.96, 391.68], ["met5", 1.00, 337.28], ["met5", 2333.96, 337.28], ["met5", 1.00, 282.88], ["met5", 2333.96, 282.88], ["met5", 1.00, 228.48], ["met5", 2333.96, 228.48], ["met5", 1.00, 174.08], ["met5", 2333.96, 174.08], ["met5", 1.00, 119.68], ["met5", 2333.96, 119.68], ["met5", 1.00, 65.28], ["met5", 2333.96, 65.28]]
-sources.VSS = [["met5", 1.00, 1724.48], ["met5", 2333.96, 1724.48], ["met5", 1.00, 1670.08], ["met5", 2333.96, 1670.08], ["met5", 1.00, 1615.68], ["met5", 2333.96, 1615.68], ["met5", 1.00, 1561.28], ["met5", 2333.96, 1561.28], ["met5", 1.00, 1506.88], ["met5", 2333.96, 1506.88], ["met5", 1.00, 1452.48], ["met5", 2333.96, 1452.48], ["met5", 1.00, 1398.08], ["met5", 2333.96, 1398.08], ["met5", 1.00, 1343.68], ["met5", 2333.96, 1343.68], ["met5", 1.00, 1289.28], ["met5", 2333.96, 1289.28], ["met5", 1.00, 1234.88], ["met5", 2333.96, 1234.88], ["met5", 1.00, 1180.48], ["met5", 2333.96, 1180.48], ["met5", 1.00, 1126.08], ["met5", 2333.96, 1126.08], ["met5", 1.00, 1071.68], ["met5", 2333.96, 1071.68], ["met5", 1.00, 1017.28], ["met5", 2333.96, 1017.28], ["met5", 1.00, 962.88], ["met5", 2333.96, 962.88], ["met5", 1.00, 908.48], ["met5", 2333.96, 908.48], ["met5", 1.00, 854.08], ["met5", 2333.96, 854.08], ["met5", 1.00, 799.68], ["met5", 2333.96, 799.68], ["met5", 1.00, 745.28], ["met5", 2333.96, 745.28], ["met5", 1.00, 690.88], ["met5", 2333.96, 690.88], ["met5", 1.00, 636.48], ["met5", 2333.96, 636.48], ["met5", 1.00, 582.08], ["met5", 2333.96, 582.08], ["met5", 1.00, 527.68], ["met5", 2333.96, 527.68], ["met5", 1.00, 473.28], ["met5", 2333.96, 473.28], ["met5", 1.00, 418.88], ["met5", 2333.96, 418.88], ["met5", 1.00, 364.48], ["met5", 2333.96, 364.48], ["met5", 1.00, 310.08], ["met5", 2333.96, 310.08], ["met5", 1.00, 255.68], ["met5", 2333.96, 255.68], ["met5", 1.00, 201.28], ["met5", 2333.96, 201.28], ["met5", 1.00, 146.88], ["met5", 2333.96, 146.88], ["met5", 1.00, 92.48], ["met5", 2333.96, 92.48], ["met5", 1.00, 38.08], ["met5", 2333.96, 38.08]]
+sources.VDD = [["met5", 1.00, 1697.28], ["met5", 2326.14, 1697.28], ["met5", 1.00, 1642.88], ["met5", 2326.14, 1642.88], ["met5", 1.00, 1588.48], ["met5", 2326.14, 1588.48], ["met5", 1.00, 1534.08], ["met5", 2326.14, 1534.08], ["met5", 1.00, 1479.68], ["met5", 2326.14, 1479.68], ["met5", 1.00, 1425.28], ["met5", 2326.14, 1425.28], ["met5", 1.00, 1370.88], ["met5", 2326.14, 1370.88], ["met5", 1.00, 1316.48], ["met5", 2326.14, 1316.48], ["met5", 1.00, 1262.08], ["met5", 2326.14, 1262.08], ["met5", 1.00, 1207.68], ["met5", 2326.14, 1207.68], ["met5", 1.00, 1153.28], ["met5", 2326.14, 1153.28], ["met5", 1.00, 1098.88], ["met5", 2326.14, 1098.88], ["met5", 1.00, 1044.48], ["met5", 2326.14, 1044.48], ["met5", 1.00, 990.08], ["met5", 2326.14, 990.08], ["met5", 1.00, 935.68], ["met5", 2326.14, 935.68], ["met5", 1.00, 881.28], ["met5", 2326.14, 881.28], ["met5", 1.00, 826.88], ["met5", 2326.14, 826.88], ["met5", 1.00, 772.48], ["met5", 2326.14, 772.48], ["met5", 1.00, 718.08], ["met5", 2326.14, 718.08], ["met5", 1.00, 663.68], ["met5", 2326.14, 663.68], ["met5", 1.00, 609.28], ["met5", 2326.14, 609.28], ["met5", 1.00, 554.88], ["met5", 2326.14, 554.88], ["met5", 1.00, 500.48], ["met5", 2326.14, 500.48], ["met5", 1.00, 446.08], ["met5", 2326.14, 446.08], ["met5", 1.00, 391.68], ["met5", 2326.14, 391.68], ["met5", 1.00, 337.28], ["met5", 2326.14, 337.28], ["met5", 1.00, 282.88], ["met5", 2326.14, 282.88], ["met5", 1.00, 228.48], ["met5", 2326.14, 228.48], ["met5", 1.00, 174.08], ["met5", 2326.14, 174.08], ["met5", 1.00, 119.68], ["met5", 2326.14, 119.68], ["met5", 1.00, 65.28], ["met5", 2326.14, 65.28]]
+sources.VSS = [["met5", 1.00, 1724.48], ["met5", 2326.14, 1724.48], ["met5", 1.00, 1670.08], ["met5", 2326.14, 1670.08], ["met5", 1.00, 1615.68], ["met5", 2326.14, 1615.68], ["met5", 1.00, 1561.28], ["met5", 2326.14, 1561.28], ["met5", 1.00, 1506.88], ["met5", 2326.14, 1506.88], ["met5", 1.00, 1452.48], ["met5", 2326.14, 1452.48], ["met5", 1.00, 1398.08], ["met5", 2326.14, 1398.08], ["met5", 1.00, 1343.68], ["met5", 2326.14, 1343.68], ["met5", 1.00, 1289.28], ["met5", 2326.14, 1289.28], ["met5", 1.00, 1234.88], ["met5", 2326.14, 1234.88], ["met5", 1.00, 1180.48], ["met5", 2326.14, 1180.48], ["met5", 1.00, 1126.08], ["met5", 2326.14, 1126.08], ["met5", 1.00, 1071.68], ["met5", 2326.14, 1071.68], ["met5", 1.00, 1017.28], ["met5", 2326.14, 1017.28], ["met5", 1.00, 962.88], ["met5", 2326.14, 962.88], ["met5", 1.00, 908.48], ["met5", 2326.14, 908.48], ["met5", 1.00, 854.08], ["met5", 2326.14, 854.08], ["met5", 1.00, 799.68], ["met5", 2326.14, 799.68], ["met5", 1.00, 745.28], ["met5", 2326.14, 745.28], ["met5", 1.00, 690.88], ["met5", 2326.14, 690.88], ["met5", 1.00, 636.48], ["met5", 2326.14, 636.48], ["met5", 1.00, 582.08], ["met5", 2326.14, 582.08], ["met5", 1.00, 527.68], ["met5", 2326.14, 527.68], ["met5", 1.00, 473.28], ["met5", 2326.14, 473.28], ["met5", 1.00, 418.88], ["met5", 2326.14, 418.88], ["met5", 1.00, 364.48], ["met5", 2326.14, 364.48], ["met5", 1.00, 310.08], ["met5", 2326.14, 310.08], ["met5", 1.00, 255.68], ["met5", 2326.14, 255.68], ["met5", 1.00, 201.28], ["met5", 2326.14, 201.28], ["met5", 1.00, 146.88], ["met5", 2326.14, 146.88], ["met5", 1.00, 92.48], ["met5", 2326.14, 92.48], ["met5", 1.00, 38.08], ["met5", 2326.14, 38.08]]

@@ -1,0 +1,129 @@
+# Bodkin-XPIC build
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+FLOW_WORK ?= build/flow
+RTL ?= $(sort $(wildcard rtl/*.sv))
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+WORK := $(abspath $(FLOW_WORK))
+RESULTS := $(WORK)/results/sky130hd/bodkin_xpic/base
+STAMPS := $(WORK)/stamps
+VIEWS := build/views
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK) NUM_CORES=$(THREADS) \
+	BODKIN_RTL="$(abspath $(RTL))" BODKIN_VIEWS=$(abspath $(VIEWS)) BODKIN_OUTLINE=$(WORK)/outline.mk
+OPENROAD_RUN := $(OPENROAD) -no_init -exit -threads $(THREADS)
+
+.PHONY: all views synth floorplan gplace place early check-floorplan check-flow ci-flow clean-flow FORCE
+all: place
+
+# Stage inputs, hashed by content
+VIEW_OUTPUTS := $(VIEWS)/$(SRAM).lef $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(VIEWS)/$(SRAM)_$(corner).lib)
+VIEW_INPUTS := scripts/sram_views.tcl $(KIT_SRAM)/lib/$(SRAM)_TT_1p8V_25C.lib $(KIT_SRAM)/lef/$(SRAM).lef
+SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.tcl flow/bodkin_xpic.flow.sdc constraints/func.sdc $(VIEW_OUTPUTS)
+OUTLINE_INPUTS := $(RESULTS)/1_synth.odb flow/outline.tcl flow/geometry.tcl
+FLOORPLAN_INPUTS := $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(WORK)/outline.mk flow/config.mk \
+	flow/geometry.tcl flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(VIEW_OUTPUTS)
+GPLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/connect_supplies.tcl
+PLACE_INPUTS := $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/pre_resize.tcl flow/pre_detail_place.tcl \
+	flow/connect_supplies.tcl
+
+# Rewrite a stamp only when the hash of its inputs changes, so that make redoes
+# a stage on a change of content and never on a date alone
+define hash_stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) | sed 's|$(CURDIR)/||' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+$(STAMPS)/views.hash: FORCE
+	$(call hash_stamp,$(VIEW_INPUTS))
+$(STAMPS)/synth.hash: $(VIEW_OUTPUTS) FORCE
+	$(call hash_stamp,$(SYNTH_INPUTS))
+$(STAMPS)/outline.hash: $(RESULTS)/1_synth.odb FORCE
+	$(call hash_stamp,$(OUTLINE_INPUTS))
+$(STAMPS)/floorplan.hash: $(WORK)/outline.mk FORCE
+	$(call hash_stamp,$(FLOORPLAN_INPUTS))
+$(STAMPS)/gplace.hash: $(RESULTS)/2_floorplan.odb FORCE
+	$(call hash_stamp,$(GPLACE_INPUTS))
+$(STAMPS)/place.hash: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call hash_stamp,$(PLACE_INPUTS))
+
+# SRAM run-time views
+views: $(VIEW_OUTPUTS)
+$(VIEW_OUTPUTS) &: $(STAMPS)/views.hash
+	tclsh scripts/sram_views.tcl $(VIEWS)
+	touch $(VIEW_OUTPUTS)
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc &: $(STAMPS)/synth.hash
+	@test -n "$(RTL)" || { echo "No RTL under rtl/"; exit 1; }
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
+
+# Outline: 4:3 at the starting utilization, from the synthesized area
+$(WORK)/outline.mk: $(STAMPS)/outline.hash
+	BODKIN_ROOT=$(CURDIR) SYNTH_ODB=$(RESULTS)/1_synth.odb OUTLINE=$@ $(OPENROAD_RUN) flow/outline.tcl
+
+# Floorplan: scan flops, pins, SRAMs, taps and grid
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc &: $(STAMPS)/floorplan.hash
+	$(ORFS) do-floorplan
+	touch $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc
+
+# Global placement
+gplace: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/gplace.hash
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Resizing and detailed placement
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(STAMPS)/place.hash
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# Constraints and taps before routing
+EARLY_ODB ?= $(RESULTS)/3_place.odb
+early: $(EARLY_ODB)
+	$(SIGNOFF) run signoff/bodkin_xpic.toml --early $(patsubst $(CURDIR)/%,%,$(EARLY_ODB))
+
+# Floorplan and scan targets on the placed design
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+check-floorplan: $(RESULTS)/2_floorplan.odb $(CHECK_ODB)
+	BODKIN_ROOT=$(CURDIR) FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(CHECK_ODB) \
+		$(OPENROAD_RUN) tests/check_floorplan.tcl
+
+# Constraints, macros and supplies after global placement
+FLOW_CHECK_SDCS := flow/bodkin_xpic.flow.sdc constraints/func.sdc constraints/shift.sdc
+SLOW_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(VIEWS)/$(SRAM)_ss_100C_1v60.lib
+check-flow: $(RESULTS)/3_3_place_gp.odb
+	@for sdc in $(FLOW_CHECK_SDCS); do \
+		BODKIN_ROOT=$(CURDIR) PLACED_ODB=$(RESULTS)/3_3_place_gp.odb SDC_FILE=$$sdc SLOW_LIBS="$(SLOW_LIBS)" \
+			$(OPENROAD_RUN) tests/check_flow.tcl || exit 1; \
+	done
+
+ci-flow: gplace
+	$(MAKE) --no-print-directory check-flow
+	$(MAKE) --no-print-directory early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+
+clean-flow:
+	rm -rf $(WORK)
+
+FORCE:
+
+# Sign-off checks that need only the sources
+check-sources:
+	$(SIGNOFF) run signoff/bodkin_xpic.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources -j $(THREADS)
+
+# The test command of the README, run by CI
+test: check-sources ci-flow
+.PHONY: check-sources test

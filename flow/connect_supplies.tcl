@@ -1,0 +1,5 @@
+# Supply connections
+
+# Connect the supplies of cells added since the grid was built; ORFS itself
+# connects them only at the final report
+global_connect

@@ -1,0 +1,4 @@
+# Detailed placement padding
+
+# Keep one site beside every tie cell, which otherwise breaks npc.2 against some neighbours
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
