@@ -75,7 +75,8 @@
       "+test=resets +seed=2",
       "+test=fifo",
       "+test=delays",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",
@@ -87,7 +88,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "flow/bodkin_xpic.flow.sdc"
     ]
   },
   "goal": {
