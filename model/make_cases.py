@@ -360,6 +360,33 @@ def make_apbcoef():
     return case
 
 
+def make_limits():
+    """Full-scale coefficients and samples that saturate every output, and trackers run into both
+    delay limits. Adaptation is off, so only the trackers move anything."""
+    frames = 400
+    rng = np.random.default_rng(2047)
+    case = Case("limits", "outputs saturated both ways, tracker shifts refused at D = 0 and 192")
+    case.samples = [[(int(rng.integers(-511, 512)), int(rng.integers(-511, 512)))
+                     for _ in range(2 * frames)] for _ in range(4)]
+
+    # Weight 511/256 on one tap per input, real in lane h and imaginary in lane v
+    full = 511 * 64
+    taps = [0, 9, 0, 4]
+    delays = [2, 190, 0, 37]
+    coefficients = []
+    for lane_input, tap in enumerate(taps):
+        word = 4 * tap + lane_input
+        coefficients.append((coefficient_address(0, word), pack_pair(full, 0, 16)))
+        coefficients.append((coefficient_address(1, word), pack_pair(0, full, 16)))
+    case.start(coefficients, ctrl_word(adapt=(0, 0), track=1, qam=2, mu_shift=10), delays=delays)
+
+    status = [(READ, STATUS_ADDRESS, 0)]
+    case.events = [(200 * 2, lambda model: status),
+                   (200 * 2, WRITE, STATUS_ADDRESS, 0x3C),
+                   (frames * 2 - 2, lambda model: status)]
+    return case
+
+
 def make_short():
     frames = 400
     rng = np.random.default_rng(11)
@@ -379,6 +406,7 @@ CASES = {
     "tracker": make_tracker,
     "delays": make_delays,
     "apbcoef": make_apbcoef,
+    "limits": make_limits,
     "short": make_short,
 }
 

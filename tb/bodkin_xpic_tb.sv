@@ -263,6 +263,7 @@ module bodkin_xpic_tb;
   longint afe_case_words = 0;
   int afe_fast_edges = 0;
   real afe_fast_period = 0.0;
+  real afe_restart_delay = -1.0;
 
   task automatic load_afe_bus();
     if (afe_junk_left > 0 || !afe_from_case) begin
@@ -289,7 +290,10 @@ module bodkin_xpic_tb;
       if (!afe_run) begin
         clk_afe = 1'b0;
         wait (afe_run);
-        #(random_real(3.0, afe_nominal));
+        if (afe_restart_delay >= 0.0)
+          #(afe_restart_delay);
+        else
+          #(random_real(3.0, afe_nominal));
         jitter_now = 0.0;
       end
       clk_afe = 1'b1;
@@ -1176,6 +1180,45 @@ module bodkin_xpic_tb;
     end
   endtask
 
+  // Reads that race the first frame start after a pause. The restart of clk_afe is swept against the read in
+  // steps of a quarter clk_dsp period, so that in some trials the read arrives in the very cycle in which the
+  // frame can start. The frame must win, and the read then waits for its visit. Adaptation is off, so every
+  // word must keep its value whichever way the read is served, and all words are read back at the end.
+  task automatic race_first_frame();
+    logic [31:0] pattern [0:WORDS-1];
+    logic [31:0] data;
+    int word;
+    int stop;
+    for (int w = 0; w < WORDS; w++) begin
+      pattern[w] = {16'(12000 - 311 * w), 16'(523 * w - 9000)};
+      apb_write(ADDR_COEF_H + 12'(4 * w), pattern[w]);
+    end
+    afe_restart_delay = 3.0;
+    for (int trial = 0; trial < 28; trial++) begin
+      // Words of inputs 1 and 3, never the first access of a frame at F = 10
+      word = 4 * (trial % TAPS) + (trial % 2 == 0 ? 1 : 3);
+      stop = afe_position;
+      fork
+        apb_read(ADDR_COEF_H + 12'(4 * word), data);
+        begin
+          @(posedge pclk);
+          #(real'(trial) * dsp_period / 4.0);
+          afe_stop_at = stop;
+          resume_stream();
+        end
+      join
+      if (data !== pattern[word])
+        report_error($sformatf("read of word %0d racing a frame start gave 0x%08x, expected 0x%08x",
+                               word, data, pattern[word]));
+      wait_afe_stopped("race with the first frame");
+      wait_outputs(stop / 2, "race with the first frame");
+      dsp_cycles(16);
+    end
+    afe_restart_delay = -1.0;
+    for (int w = 0; w < WORDS; w++)
+      apb_check(ADDR_COEF_H + 12'(4 * w), pattern[w], "word after the reads that raced a frame start");
+  endtask
+
   task automatic run_apbcoef();
     logic [31:0] data;
     int word_h;
@@ -1237,9 +1280,47 @@ module bodkin_xpic_tb;
     apb_check(ADDR_COEF_V + 12'(4 * word_v), value_v, "coefficient read right after the stream stops");
     dsp_cycles(4 * TAPS);
     apb_check(ADDR_COEF_H + 12'(4 * word_h), value_h, "coefficient read with no frames");
+    race_first_frame();
     apb_read(ADDR_STATUS, data);
     if (data[STATUS_READY] !== 1'b1)
       report_error("the core is not ready at the end");
+  endtask
+
+  // Every output field saturated both ways, and tracker shifts refused at D = 0 and at 192
+  task automatic run_limits();
+    string field_names [0:3];
+    int high [0:3];
+    int low [0:3];
+    bit refused_at_zero;
+    bit refused_at_max;
+    field_names = '{"H I", "H Q", "V I", "V Q"};
+    for (int part = 0; part < 4; part++) begin
+      high[part] = 0;
+      low[part] = 0;
+      for (int i = 0; i < n_outputs; i++) begin
+        if (expected[i][12*part +: 12] == 12'h7FF)
+          high[part]++;
+        if (expected[i][12*part +: 12] == 12'h800)
+          low[part]++;
+      end
+      $display("INFO %s saturated at +2047 in %0d and at -2048 in %0d outputs", field_names[part], high[part], low[part]);
+      if (high[part] == 0 || low[part] == 0)
+        report_error($sformatf("the limits case does not saturate %s both ways", field_names[part]));
+    end
+    refused_at_zero = 1'b0;
+    refused_at_max = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (info[12][2 + i] && info[8 + i][7:0] == 8'd0)
+        refused_at_zero = 1'b1;
+      if (info[12][2 + i] && info[8 + i][7:0] == 8'(MAX_DELAY))
+        refused_at_max = 1'b1;
+    end
+    if (!refused_at_zero || !refused_at_max)
+      report_error("the limits case does not refuse a shift at both delay limits");
+
+    hook_kind = 0;
+    run_case(1'b0);
+    check_final_state(info[12]);
   endtask
 
   task automatic run_delays();
@@ -1427,6 +1508,31 @@ module bodkin_xpic_tb;
       apb_check(ADDR_DELAY + 12'(4 * i), 32'h0, "DELAY after rst_dsp_n");
   endtask
 
+  // presetn in the access phase of an error response. The first access after the release is a coefficient
+  // read, which must end without PSLVERR. A register access first would set a fresh response and hide a stale one.
+  task automatic apb_reset_in_error();
+    logic [31:0] data;
+    fork
+      open_access(1'b0, 12'h00C, '0);
+      begin
+        pclk_cycles(2);
+        #(PCLK_PERIOD / 2.0);
+        if (apb_pready !== 1'b1 || apb_pslverr !== 1'b1)
+          report_error("no error response on the bus before presetn");
+        presetn = 1'b0;
+        reset_asserted_at = $realtime;
+      end
+    join
+    #(reset_asserted_at + apb_reset_min - $realtime);
+    clear_of_pclk_edge();
+    presetn = 1'b1;
+    apb_read(ADDR_COEF_H + 12'(4 * random_range(0, WORDS - 1)), data);
+    if (data !== '0)
+      report_error($sformatf("cleared coefficient read after presetn gave 0x%08x", data));
+    apb_check(ADDR_CTRL, CTRL_RESET, "CTRL after presetn in an error response");
+    apb_expect_error(1'b0, 12'h00C, '0, "unmapped read after presetn");
+  endtask
+
   // presetn alone in mid-traffic with a register write open
   task automatic apb_reset_alone();
     logic [31:0] data;
@@ -1445,8 +1551,10 @@ module bodkin_xpic_tb;
     #(reset_asserted_at + apb_reset_min - $realtime);
     clear_of_pclk_edge();
 
-    // An access in the first pclk cycle after release
+    // An access in the first pclk cycle after release. A frame can still start when the reset values arrive,
+    // and it runs with adaptation off, so outputs are no longer compared from here.
     presetn = 1'b1;
+    compare_on = 1'b0;
     apb_transfer(1'b0, ADDR_CTRL, '0, data, slverr, aborted, 1'b1);
     if (slverr || data !== CTRL_RESET)
       report_error($sformatf("CTRL reads 0x%08x (PSLVERR %0b) in the first cycle after presetn", data, slverr));
@@ -1544,6 +1652,8 @@ module bodkin_xpic_tb;
     int stop;
     int frames;
     frames = n_samples / 2;
+
+    apb_reset_in_error();
 
     // Each reset alone in mid-traffic, from a fresh start each time
     next_event = n_events;
@@ -1661,6 +1771,8 @@ module bodkin_xpic_tb;
       run_fifo();
     else if (test_name == "delays")
       run_delays();
+    else if (test_name == "limits")
+      run_limits();
     else if (test_name == "backpressure")
       run_backpressure();
     else

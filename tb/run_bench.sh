@@ -15,7 +15,8 @@ cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=converge16" "+test=converge1024" "+test=tracker" "+test=apbcoef"
-        "+test=resets +seed=1" "+test=resets +seed=2" "+test=fifo" "+test=delays" "+test=backpressure")
+        "+test=resets +seed=1" "+test=resets +seed=2" "+test=fifo" "+test=delays" "+test=backpressure"
+        "+test=limits")
 fi
 
 # Build
