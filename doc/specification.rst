@@ -163,8 +163,9 @@ Frame start
    * - 4 + t (t = 0 to F - 1)
      - FIR read of logical tap t on port 1 of every bulk-delay SRAM, newest sample first.
    * - 6 + t
-     - Multiply of logical tap t in all eight lanes. The working coefficient is read in this cycle.
-   * - F + 7
+     - Multiply of logical tap t in all eight lanes. The working coefficient is read in this cycle
+       and held with the sample. The product is formed in cycle 7 + t and accumulated in 8 + t.
+   * - F + 8
      - Lane results valid.
    * - F + 9
      - Combiner outputs valid. The output pair enters the stream buffer.

@@ -10,7 +10,6 @@ module combiner (
     output logic [11:0]     y_q
 );
 
-    logic              round_now;
     logic signed [27:0] sum_i;
     logic signed [27:0] sum_q;
 
@@ -27,27 +26,15 @@ module combiner (
         return scaled[11:0];
     endfunction
 
-    // Sum the four lanes when their results are valid
-    always_ff @(posedge clk) begin
-        if (lanes_done) begin
-            sum_i <= 28'(signed'(lane_i[0])) + 28'(signed'(lane_i[1])) + 28'(signed'(lane_i[2])) + 28'(signed'(lane_i[3]));
-            sum_q <= 28'(signed'(lane_q[0])) + 28'(signed'(lane_q[1])) + 28'(signed'(lane_q[2])) + 28'(signed'(lane_q[3]));
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            round_now <= 1'b0;
-        end else begin
-            round_now <= lanes_done;
-        end
-    end
+    // Sum, round and saturate the four lanes when their results are valid
+    assign sum_i = 28'(signed'(lane_i[0])) + 28'(signed'(lane_i[1])) + 28'(signed'(lane_i[2])) + 28'(signed'(lane_i[3]));
+    assign sum_q = 28'(signed'(lane_q[0])) + 28'(signed'(lane_q[1])) + 28'(signed'(lane_q[2])) + 28'(signed'(lane_q[3]));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             y_i <= '0;
             y_q <= '0;
-        end else if (round_now) begin
+        end else if (lanes_done) begin
             y_i <= round_output(sum_i);
             y_q <= round_output(sum_q);
         end

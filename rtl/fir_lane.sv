@@ -30,6 +30,8 @@ module fir_lane #(
     logic               bank_clk;
     logic [19:0]        coef [TAPS];
     logic [19:0]        weight;
+    logic [19:0]        weight_held;
+    logic [19:0]        sample_held;
 
     logic signed [9:0]  sample_i;
     logic signed [9:0]  sample_q;
@@ -82,11 +84,19 @@ module fir_lane #(
         end
     end
 
+    // Hold the operands of the multiply
+    // The coefficient is still read in the multiply's own cycle, so the schedule's visibility
+    // of write-backs is unchanged. The products follow one cycle later.
+    always_ff @(posedge clk) begin
+        weight_held <= weight;
+        sample_held <= sample;
+    end
+
     // Complex product of sample and working coefficient
-    assign sample_i = sample[9:0];
-    assign sample_q = sample[19:10];
-    assign weight_i = weight[9:0];
-    assign weight_q = weight[19:10];
+    assign sample_i = sample_held[9:0];
+    assign sample_q = sample_held[19:10];
+    assign weight_i = weight_held[9:0];
+    assign weight_q = weight_held[19:10];
     assign product_ii = sample_i * weight_i;
     assign product_qq = sample_q * weight_q;
     assign product_iq = sample_i * weight_q;

@@ -96,9 +96,9 @@ module frame_sequencer #(
     assign slot_load = started[5];
     assign probe_first = started[6];
     assign probe_window = |started[TAPS-1:6];
-    assign accumulate_first = started[7];
+    assign accumulate_first = started[8];
     assign frame_end = started[TAPS-1];
-    assign lanes_done = started[TAPS+7];
+    assign lanes_done = started[TAPS+8];
     assign pair_push = started[TAPS+9];
     assign error_store = started[TAPS+10];
 
