@@ -39,11 +39,32 @@ register. The schedule and the results are unchanged, and the ten bench runs pas
      - -15.43
      - +27.60
      - +16.18
-   * - After
+   * - One-hot select
      - a19bef8
-     - see runs/README.rst
-     -
-     -
-     -
+     - -0.703
+     - -24.33
+     - +27.53
+     - +15.15
 
-Not checked in this run: the clock tree, hold and routing.
+The one-hot select removed the decoder, but the path stayed the worst and gained only 10 ps,
+because the repair tool had already buffered the decoder well. The AND-OR select of ten
+coefficients still takes about 3.5 ns from the register, and the complex multiply, mapped to small
+NAND gates, about 9 ns, with 0.69 ns of setup on the scan flop with reset.
+
+.. code-block:: text
+
+   Startpoint: multiply_select[6]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_dsp)
+   Endpoint: u_lane_0_v.term_i[19]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk_dsp)
+        6    0.07    0.37    1.12    1.12 v multiply_select[6]$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrbp_2)
+        4    0.07    0.62    0.78    3.52 v _111232_/Y (sky130_fd_sc_hd__nand2_2)
+        ...
+        1    0.10    0.11    0.35   12.92 v place26577/X (sky130_fd_sc_hd__buf_12)
+                                 -0.70   slack (VIOLATED)
+
+The next fix splits the two. Each lane registers the selected coefficient and the sample in the
+multiply's own cycle, so the coefficient is still read in the cycle that the schedule names, and
+forms the product in the following cycle (commit e3525bb). The combiner now sums, rounds and
+saturates in one stage, so the output pair still enters the stream buffer at F + 9. Its figures
+are in runs/README.rst.
+
+Not checked in these runs: the clock tree, hold and routing.
