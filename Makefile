@@ -127,3 +127,59 @@ check-sources:
 # The test command of the README, run by CI
 test: check-sources ci-flow
 .PHONY: check-sources test
+
+# Back end: scan chains and clock tree, routing, fill and GDS
+CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/backend.mk \
+	flow/pre_cts.tcl flow/scan_stitch.tcl flow/cts.tcl flow/clock_report.tcl flow/skew_schedule.tcl flow/skew_schedule.csv \
+	flow/bodkin_xpic.flow.sdc constraints/func.sdc
+ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/backend.mk \
+	flow/pre_global_route.tcl flow/post_global_route.tcl
+GDS_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/backend.mk
+
+$(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
+	$(call hash_stamp,$(CTS_INPUTS))
+$(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
+	$(call hash_stamp,$(ROUTE_INPUTS))
+$(STAMPS)/gds.hash: $(RESULTS)/5_route.odb FORCE
+	$(call hash_stamp,$(GDS_INPUTS))
+
+# Scan stitching, clock tree, padding and repair
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc &: $(STAMPS)/cts.hash
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
+
+# Global and detailed routing, antennas and filler cells
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc &: $(STAMPS)/route.hash
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+
+# Final database, reports and stream
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds &: $(STAMPS)/gds.hash
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+.PHONY: cts route gds
+
+# Clock, hold-buffer and utilization targets that sign-off does not measure.
+# CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST take extracted parasitics; without them
+# the parasitics are estimated from CLOCK_PARASITICS (placement or global_routing).
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
+CLOCK_PARASITICS ?= placement
+CLOCK_THREADS ?= 2
+SKEW_SCHEDULE ?= flow/skew_schedule.csv
+CLOCK_CHECK := BODKIN_ROOT=$(CURDIR) VIEWS=$(abspath $(VIEWS)) CLOCK_ODB=$(abspath $(CLOCK_ODB)) \
+	PARASITICS=$(CLOCK_PARASITICS) SKEW_SCHEDULE=$(abspath $(SKEW_SCHEDULE))
+CLOCK_RUN := $(OPENROAD) -no_init -exit -threads $(CLOCK_THREADS)
+check-clocks:
+	@status=0; \
+	$(CLOCK_CHECK) CORNER=ss_100C_1v60 SPEF=$(CLOCK_SPEF_SLOW) $(CLOCK_RUN) signoff/scripts/clock_skew.tcl || status=1; \
+	$(CLOCK_CHECK) CORNER=ff_n40C_1v95 SPEF=$(CLOCK_SPEF_FAST) $(CLOCK_RUN) signoff/scripts/clock_skew.tcl || status=1; \
+	$(CLOCK_CHECK) $(CLOCK_RUN) signoff/scripts/hold_area.tcl || status=1; \
+	UTILIZATION_ODB=$(abspath $(FLOORPLAN_ODB)) UTILIZATION_TARGET=46 $(CLOCK_RUN) signoff/scripts/utilization.tcl || status=1; \
+	UTILIZATION_ODB=$(abspath $(CLOCK_ODB)) $(CLOCK_RUN) signoff/scripts/utilization.tcl || status=1; \
+	if [ $$status -ne 0 ]; then echo "check-clocks: FAIL"; else echo "check-clocks: PASS"; fi; \
+	exit $$status
+.PHONY: check-clocks
