@@ -183,3 +183,15 @@ check-clocks:
 	if [ $$status -ne 0 ]; then echo "check-clocks: FAIL"; else echo "check-clocks: PASS"; fi; \
 	exit $$status
 .PHONY: check-clocks
+
+# Full rebuild to GDS, the sign-off command in both modes, and the project's own checks.
+# Every step runs, and the target fails when any of them failed.
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) run signoff/bodkin_xpic.toml -j $(THREADS) || status=1; \
+	tests/fourstate/run.sh || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
+	exit $$status
+.PHONY: signoff
