@@ -8,8 +8,8 @@ centroid tracker, and sends one equalized symbol pair per symbol on AXI4-Stream.
 block, `bodkin_xpic`, of about 50,000 sky130hd cells (trial synthesis) and six
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, clocked at 75 MHz, with TAPS = 10 (7.5 Mbaud).
 
-**The design is not signed off.** It has been taken through placement. The open items are listed
-below and in signoff/pending.
+**The design is not signed off.** It has been taken through detailed placement, and the clock tree,
+scan stitching and routing are in progress. The open items are listed below and in signoff/pending.
 
 ![Placed layout](runs/placed.png)
 
@@ -23,13 +23,13 @@ typical-only Liberty, scaled by 1.3 and 0.8, are estimates.
 | Throughput, cycles per symbol | at most 12 (TAPS) | 10 | bench workload, signoff --only bench |
 | Adaptation delay, cycles | at most 6 x TAPS | 30 | bench workload, signoff --only bench |
 | Standard cells | about 40,000 (sign-off bar 80,000 x 1.5) | 49,605 trial synthesis | runs/trial_synthesis.rst |
-| Starting utilization | 46% | 46.41% | placement P2 |
-| Setup at ss, 1.60 V, 100 C with OCV | met on all clocks | placement only | runs/README.rst |
+| Starting utilization | 46% | 46.43% at the floorplan | make check-clocks on the floorplan of P2 |
+| Setup at ss, 1.60 V, 100 C with OCV | met on all clocks | clk_dsp -0.555 ns after placement, ideal clocks; clk_afe +27.8, pclk +16.8 | run P4 |
 | Hold at ss and ff | met | not yet measured | |
-| Insertion at port and pass-through flops | 3.0 to 3.5 ns | not yet measured | |
+| Insertion at port and pass-through flops | 3.0 to 3.5 ns | clk_dsp 4.2 to 4.6 ns, clk_afe 3.17 to 3.26, pclk 3.08 to 3.34 on the first clock-tree trial (placement parasitics) | make check-clocks |
 | Skew of unscheduled flops | mean plus or minus 0.3 ns | not yet measured | |
 | Scheduled groups | within 0.3 ns of plan, no sink above 4.0 ns | not yet measured | |
-| Hold buffers | under 8% of standard-cell area | not yet measured | |
+| Hold buffers | under 8% of standard-cell area | 0.40% on the first clock-tree trial | make check-clocks |
 | Static IR drop | 3% per rail | not yet measured | |
 | DRC, LVS, antennas | clean | not yet run | |
 
@@ -47,7 +47,9 @@ as signed off.
 | `tests/fourstate/run.sh` | Four-state Icarus check that no control output is unknown after reset |
 | `python3 -m model.make_cases` | Writes the bench cases in tests/cases from the reference model |
 | `python3 -m model.selftest` | Checks the model's number formats and convergence |
-| `make views synth floorplan place` | The flow stage by stage, each redone when its inputs' content changes |
+| `make views synth floorplan place cts route gds` | The flow stage by stage, each redone when its inputs' content changes |
+| `make signoff` | Everything from a clean checkout to GDS, then the sign-off command in both modes and the project's own checks |
+| `make check-clocks` | Insertion, skew, scheduled offsets, hold-buffer area and utilization (signoff/scripts) |
 | `make early`, `make check-floorplan` | Early sign-off and the floorplan check on the placed database |
 | `scripts/trial_synth.sh TAPS` | Trial cell count at one TAPS value |
 
@@ -70,9 +72,17 @@ as signed off.
 | Reference model and bench cases | Bit-exact with the RTL on ten bench runs |
 | RTL at full size | Complete, lint-clean at TAPS 10, 12 and 14 |
 | Sign-off lock, design, bench, coverage | Pass |
-| Mutants | Open: 25 of 30 caught at TAPS 12 (26 needed), better tests in progress |
-| Flow through placement | Done. clk_dsp missed by 0.71 ns before the one-hot coefficient select |
-| Scan chains, clock tree, routing, GDS | Open |
-| Full sign-off in both modes | Not run |
+| Mutants | Pass: 28 of 30 and 17 of 20 in control. The five survivors are explained in tb/README.rst |
+| Four-state check | Pass (tests/fourstate) |
+| Flow through placement | Done. clk_dsp WNS -0.555 ns at ss with ideal clocks (run P4) |
+| Scan chains, clock tree | In progress. The first trial misses the insertion window (clk_dsp at 4.2 to 4.6 ns) |
+| Routing, GDS | Open. Global routing of the first trial stopped with GRT-0029 |
+| Full sign-off in both modes | Not run, so nothing in signoff/pending has been judged by a full run |
+| Scan shift simulation | Open |
+| Hand-off views (LEF, Liberty, SPEF) | Open |
+| RTL freeze and outline | Not declared |
 
-Figures in this file come from commit a19bef8 and the runs it names.
+CI runs `make test` (about 17 minutes on this machine): sign-off's lock, design, bench, coverage and
+mutants checks, then the flow through global placement with the flow, early and floorplan checks.
+
+Figures in this file come from commit e3525bb and the runs it names.
