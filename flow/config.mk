@@ -61,3 +61,4 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
+-include $(BODKIN_ROOT)/flow/backend.mk

@@ -1,0 +1,14 @@
+# Bodkin-XPIC back-end settings
+
+# Clock tree: scan and SRAM clocks before, padding and repair after
+export PRE_CTS_TCL = $(BODKIN_ROOT)/flow/pre_cts.tcl
+export POST_CTS_TCL = $(BODKIN_ROOT)/flow/cts.tcl
+export SKIP_REPORT_METRICS = 1
+export CTS_SNAPSHOTS = 1
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(BODKIN_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BODKIN_ROOT)/flow/post_global_route.tcl
+
+# Detailed routing and antennas
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -1,0 +1,211 @@
+# Clock tree: SRAM clocks, insertion padding and repair
+
+source $::env(BODKIN_ROOT)/flow/clock_report.tcl
+
+set block [ord::get_db_block]
+
+# Hang each SRAM clock pin on the capture leaf whose driver lies nearest to it
+foreach entry $::sram_clock_pins {
+    lassign $entry name pin captures
+    set macro [$block findInst $name]
+    set box [[$macro findITerm $pin] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach capture $captures {
+        set net [[[$block findInst $capture] findITerm CLK] getNet]
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $nearest} {
+            set best $net
+            set nearest $distance
+        }
+    }
+    [$macro findITerm $pin] connect $best
+    puts "Clock: $name/$pin on leaf net [$best getName]"
+}
+
+# Time the ports from the built tree
+set ::clock_tree_built 1
+source $::env(BODKIN_SDC)
+estimate_parasitics -placement
+
+# Delay the leaves that arrive early. The tree builder balances the branches
+# behind clock gates coarsely, so each leaf driver whose registers arrive more
+# than a quarter nanosecond ahead of the late tenth gets a buffer at its input,
+# round by round.
+proc balance_leaves {clock corner} {
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    for {set round 1} {$round <= 8} {incr round} {
+        set latencies [clock_report::pin_latencies $clock $corner]
+        set values [lsort -real [lmap pair $latencies {lindex $pair 1}]]
+        set late [lindex $values [expr {int(0.9 * ([llength $values] - 1))}]]
+        set leaves {}
+        foreach pair $latencies {
+            set inst [sta::sta_to_db_inst [[lindex $pair 0] instance]]
+            set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            dict lappend leaves [[$driver getInst] getName] [lindex $pair 1]
+        }
+        set inserted 0
+        dict for {name times} $leaves {
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set deficit [expr {$late - 0.25 - $mean}]
+            if {$deficit <= 0} continue
+            set driver [$block findInst $name]
+            set input [expr {[$driver findITerm A] ne "NULL" ? "A" : "CLK"}]
+            set net [[$driver findITerm $input] getNet]
+            set cell [expr {$deficit > 0.45 ? "sky130_fd_sc_hd__clkdlybuf4s25_2" : "sky130_fd_sc_hd__clkbuf_2"}]
+            lassign [$driver getLocation] x y
+            set load {}
+            foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+                if {[sta::sta_to_db_inst [$pin instance]] eq $driver} { set load $pin }
+            }
+            insert_buffer -net [$net getName] -load_pins $load -buffer_cell $cell \
+                -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                -buffer_name "${clock}_skew_${round}_$inserted" -net_name "${clock}_skew_${round}_$inserted"
+            incr inserted
+        }
+        puts [format "Clock: %s balance round %d, late tenth at %.3f ns, %d leaves delayed" $clock $round $late $inserted]
+        if {!$inserted} break
+    }
+}
+
+# Delay the capture leaves of each SRAM that arrive well ahead of the latest
+# pin of its group, so that the macro is never clocked late against its captures
+proc balance_sram_groups {corner} {
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        for {set round 1} {$round <= 4} {incr round} {
+            set latest 0.0
+            foreach pin {clk0 clk1} {
+                set latest [expr {max($latest, [clock_report::pin_latency "[$inst getName]/$pin" clk_dsp $corner])}]
+            }
+            # Leave alone the leaves that clock the macro itself
+            set own {}
+            foreach pin {clk0 clk1} {
+                dict set own [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst] 1
+            }
+            set leaves {}
+            foreach port {0 1} {
+                foreach capture [clock_report::sram_captures $inst $port] {
+                    set ns [clock_report::pin_latency "[$capture getName]/CLK" clk_dsp $corner]
+                    set latest [expr {max($latest, $ns)}]
+                    set driver [[[[$capture findITerm CLK] getNet] getFirstOutput] getInst]
+                    if {[dict exists $own $driver]} continue
+                    dict lappend leaves [$driver getName] $ns
+                }
+            }
+            if {$round > 1 && $latest > $previous + 0.02} {
+                puts "Clock: SRAM group of [$inst getName] moves with its own captures, left as it is"
+                break
+            }
+            set previous $latest
+            set inserted 0
+            dict for {name times} $leaves {
+                if {[tcl::mathfunc::min {*}$times] > $latest - 0.2} continue
+                set driver [$block findInst $name]
+
+                # Delay only a leaf, whose loads are all registers
+                set leaf 1
+                foreach load [[[$driver findITerm [expr {[$driver findITerm X] ne "NULL" ? "X" : "GCLK"}]] getNet] getITerms] {
+                    if {[$load isOutputSignal]} continue
+                    set master [[$load getInst] getMaster]
+                    if {![$master isBlock] && [$master findMTerm SCD] eq "NULL"} { set leaf 0 }
+                }
+                if {!$leaf} continue
+                set input [expr {[$driver findITerm A] ne "NULL" ? "A" : "CLK"}]
+                set net [[$driver findITerm $input] getNet]
+                set load {}
+                foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+                    if {[sta::sta_to_db_inst [$pin instance]] eq $driver} { set load $pin }
+                }
+                lassign [$driver getLocation] x y
+                set label "sram_skew_[$inst getId]_${round}_$inserted"
+                insert_buffer -net [$net getName] -load_pins $load -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+                    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                    -buffer_name $label -net_name $label
+                incr inserted
+            }
+            puts [format "Clock: SRAM group of %s round %d, latest pin %.3f ns, %d capture leaves delayed" \
+                [$inst getName] $round $latest $inserted]
+            if {!$inserted} break
+        }
+    }
+}
+
+# Pad each root with delay cells beside its port, up to the planned mean
+# insertion of the neighbours' trees. A coarse cell closes most of the gap and
+# a clock buffer trims the rest. A root already above the target keeps its
+# natural insertion.
+set target 3.15
+set tolerance 0.1
+set coarse sky130_fd_sc_hd__clkdlybuf4s50_2
+set fine sky130_fd_sc_hd__clkbuf_2
+set step 15.0
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+lassign [clock_report::core_centre] centre_x centre_y
+foreach clock {clk_dsp clk_afe pclk} {
+    set bterm [$block findBTerm $clock]
+    lassign [clock_report::pin_location $bterm] pin_x pin_y
+    set length [expr {hypot($centre_x - $pin_x, $centre_y - $pin_y)}]
+    set direction_x [expr {($centre_x - $pin_x) / $length}]
+    set direction_y [expr {($centre_y - $pin_y) / $length}]
+    set mean [clock_report::mean_latency $clock slow]
+    puts [format "Clock: %s mean insertion %.3f ns at slow before padding" $clock $mean]
+    # Drive the trunk from a strong buffer beside the port
+    set name "${clock}_trunk"
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -location [list $pin_x $pin_y] -buffer_name $name -net_name "${name}_net"
+    set pads {}
+    foreach iterm [[$bterm getNet] getITerms] { lappend pads [$iterm getInst] }
+    balance_leaves $clock slow
+    if {$clock eq "clk_dsp"} { balance_sram_groups slow }
+    set mean [clock_report::mean_latency $clock slow]
+    puts [format "Clock: %s mean insertion %.3f ns at slow with the trunk buffer" $clock $mean]
+    while {$target - $mean > $tolerance && [llength $pads] < 24} {
+        set cell [expr {$target - $mean > 1.4 ? $coarse : $fine}]
+        set name "${clock}_pad_[llength $pads]"
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -location [list $pin_x $pin_y] \
+            -buffer_name $name -net_name "${name}_net"
+        foreach iterm [[$bterm getNet] getITerms] { lappend pads [$iterm getInst] }
+        set mean [clock_report::mean_latency $clock slow]
+        puts [format "Clock: %s after %s, mean %.3f ns" $clock $cell $mean]
+    }
+
+    # Space the trunk buffer and delay cells from the port inward, the last inserted nearest the port
+    set count [llength $pads]
+    for {set index 0} {$index < $count} {incr index} {
+        set distance [expr {$step * ($count - $index)}]
+        set x [expr {round(($pin_x + $direction_x * $distance) * $units)}]
+        set y [expr {round(($pin_y + $direction_y * $distance) * $units)}]
+        [lindex $pads $index] setLocation $x $y
+    }
+}
+global_connect
+
+# Take the port references again from the padded tree
+source $::env(BODKIN_SDC)
+estimate_parasitics -placement
+
+# Delay the scheduled sink groups
+source $::env(BODKIN_ROOT)/flow/skew_schedule.tcl
+skew_schedule::apply $::env(BODKIN_ROOT)/flow/skew_schedule.csv clk_dsp
+global_connect
+clock_report::insertion
+
+# Repair setup and hold at both corners
+repair_timing_helper
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the repaired tree, the schedule and slack
+estimate_parasitics -placement
+clock_report::insertion
+skew_schedule::report $::env(BODKIN_ROOT)/flow/skew_schedule.csv clk_dsp
+clock_report::slack

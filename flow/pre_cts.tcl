@@ -1,0 +1,76 @@
+# Before the clock tree
+
+source $::env(BODKIN_ROOT)/flow/scan_stitch.tcl
+
+# Take each SRAM's clock pins off the tree. They join their capture registers'
+# leaf nets after the tree, because the tree builder would otherwise balance
+# the macros on a tree of their own, well ahead of their captures.
+source $::env(BODKIN_ROOT)/flow/clock_report.tcl
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach {pin port} {clk0 0 clk1 1} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        # A write-only port joins the read port's captures
+        set captures [clock_report::sram_captures $inst $port]
+        if {![llength $captures]} { set captures [clock_report::sram_captures $inst [expr {1 - $port}]] }
+        if {![llength $captures]} { error "[$inst getName] has no capture registers" }
+        foreach capture $captures {
+            if {[[[$capture findITerm CLK] getNet] getName] ne [$net getName]} {
+                error "[$capture getName] is not clocked from the net of [$inst getName]/$pin"
+            }
+        }
+        $iterm disconnect
+        lappend ::sram_clock_pins [list [$inst getName] $pin [lmap capture $captures {$capture getName}]]
+        puts "Clock: [$inst getName]/$pin and [llength $captures] captures off [$net getName] until the tree is built"
+    }
+}
+
+# Build a tree for scan enable, in tiles that grow threefold a level, so that
+# its depth stays near five buffers. Repair alone strings one long chain of
+# buffers along the net's Steiner tree.
+proc fanout_tree {net_name cell tile} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set level 0
+    while {1} {
+        set groups {}
+        foreach pin [get_pins -quiet -of_objects [get_nets $net_name]] {
+            if {[get_property $pin direction] ne "input"} continue
+            set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+            set key [expr {int([lindex $location 0] / ($tile * $units))}],[expr {int([lindex $location 1] / ($tile * $units))}]
+            dict lappend groups $key $pin
+        }
+        if {[dict size $groups] <= 4} break
+        incr level
+        set index 0
+        dict for {key pins} $groups {
+            set x 0.0
+            set y 0.0
+            foreach pin $pins {
+                set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+                set x [expr {$x + [lindex $location 0] / double($units) / [llength $pins]}]
+                set y [expr {$y + [lindex $location 1] / double($units) / [llength $pins]}]
+            }
+            insert_buffer -net $net_name -load_pins $pins -buffer_cell $cell -location [list $x $y] \
+                -buffer_name "${net_name}_tree_${level}_$index" -net_name "${net_name}_tree_${level}_$index"
+            incr index
+        }
+        puts "Scan: $net_name level $level, $index buffers in tiles of $tile um"
+        set tile [expr {$tile * 3}]
+    }
+}
+fanout_tree scan_en sky130_fd_sc_hd__buf_8 60.0
+
+# Connect the new buffers' supplies
+global_connect
+
+# Buffer the scan inputs and outputs and what remains of scan enable. The
+# stage sets the platform's dont-use list only after this hook, and without it
+# repair picks probe cells whose pins lie on met5.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design
+
+# Keep one site beside every tie cell, which otherwise breaks npc.2 against some neighbours
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

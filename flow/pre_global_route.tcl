@@ -1,0 +1,15 @@
+# Global routing resources
+
+# Reserve more of met1 and met2 for pin access, and little of met3 and met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3-met4 0.1
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Keep one site beside every tie cell, which otherwise breaks npc.2 against some neighbours
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Repair the worst 5% of endpoints for total slack at this stage. Estimates
+# from global routes read about half a nanosecond pessimistic here, and a full
+# pass over every endpoint took over half an hour without moving the worst slack.
+set ::env(TNS_END_PERCENT) 5

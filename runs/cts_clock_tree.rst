@@ -1,0 +1,145 @@
+Clock tree, scan chains and repair after the tree
+=================================================
+
+These runs take the placed database into the ORFS clock-tree stage with the project's own hooks:
+flow/pre_cts.tcl (scan stitching, SRAM clock pins, scan-enable tree) before the tree builder, and
+flow/cts.tcl (SRAM clock pins, trunk buffer, leaf balancing, root padding, skew schedule, repair)
+after it. Figures are at ss_100C_1v60 and ff_n40C_1v95 with the flow's SDC, 5% derates and
+placement parasitics. Insertion is the mean of early and late arrival at each register's clock pin.
+Runs C1 and C2 used the placement of commit b734363 (120,119 cells), and C3 to C5 the placement of
+commit e3525bb (96,642 cells). Eight threads were used throughout.
+
+Stock tree (C1)
+---------------
+
+The stock tree builder gave clk_dsp a mean insertion of 5.00 ns at the slow corner, with register
+arrivals spread from 4.0 to 5.5 ns. Two causes stood out in the clock path:
+
+.. code-block:: text
+
+   1.01    1.01 ^ clk_dsp (in)
+   0.79    1.80 ^ clkbuf_0_clk_dsp/X (sky130_fd_sc_hd__clkbuf_16)
+   ...
+   0.38    3.32 ^ u_lane_0_h.u_bank_gate.u_cell/GCLK (sky130_fd_sc_hd__sdlclkp_2)
+   ...
+   0.34    4.20 ^ _198796_/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+
+The port drives about 1.1 mm of unbuffered wire to the root buffer at the sinks' centroid, and the
+lanes' coefficient banks sit behind two levels of clock gates, each with its own two-level subtree.
+The tree builder balanced those branches with 48 delay buffers and still left about 1 ns of spread.
+
+Scan enable was a second problem. repair_design buffered its 6,356 loads as one chain of about 45
+buffers along the net's Steiner tree, so the flow's SDC (scan_en free, a quarter period of input
+delay) saw it arrive 25 ns after the edge, -7.85 ns of slack.
+
+Fixes: a clkbuf_16 now stands beside each clock port and drives the trunk west along the centre
+band; leaves whose registers arrive more than 0.25 ns ahead of the late tenth get a buffer in
+front of their driver, round by round; scan enable gets its own tree of buf_8 in tiles of 60, 180
+and 540 um before repair. Taking the buffers out of the gated subtrees was also tried on the C1
+database and made the spread worse (some gates then drove 50 to 90 registers, up to 9.2 ns), so it
+was dropped.
+
+Balanced tree without a schedule (C2, C3)
+-----------------------------------------
+
+With the trunk buffer and leaf balancing, clk_dsp came to 4.57 ns (C2) and 4.39 ns (C3) at the slow
+corner, with the registers from 0.15 ns below to 0.6 ns above the mean, the top of that range being
+the scheduled group of C4. clk_afe and pclk were padded at the root with clkbuf_2 cells to a mean
+of 3.21 ns. Repair after the tree left the lane product registers failing:
+
+.. code-block:: text
+
+   final |  2 | 200 | 40 | 2 | 46 | +0.1% | -0.107 | -0.1 | -0.2 | 3 | u_lane_3_v.term_i\[19\]$_DFF_PN0_/D
+   u_lane_3_v.term_q[18]$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrbp_1)   16.75   17.03   -0.28 (VIOLATED)
+
+The second line is after detailed placement. In C2 (older RTL) repair stalled at -0.415 ns on the
+same registers. The SRAM groups first came out with up to 0.58 ns between a macro's clock pin and
+its captures. A first attempt to delay the early capture leaves measured stale arrivals and added
+four buffers on each, which moved u_lms_v's macro along with its captures (0.675 ns). The
+measurement now forces a timing update, and only leaves whose loads are all registers are delayed.
+
+Skew schedule (C4, C5)
+----------------------
+
+The product registers take the complex multiply from the held operands, and feed only the 26-bit
+prefix add of the accumulator, which has several nanoseconds to spare. They form the one scheduled
+group, ``lane_products`` (u_lane_*.term_*, 320 registers) in flow/skew_schedule.csv, with +0.50 ns
+planned. The lane accumulators get no offset. Each leaf that clocks the group gets clock buffers in
+front of the group's pins alone until it reaches the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Planned (ns)
+     - Achieved mean (ns)
+     - Min (ns)
+     - Max (ns)
+   * - ss_100C_1v60
+     - +0.50
+     - +0.537
+     - +0.452
+     - +0.648
+   * - ff_n40C_1v95
+     - +0.50
+     - +0.237
+     - +0.194
+     - +0.277
+
+The fast corner shrinks the offset as expected for cell delay, and its smallest value lies 0.006 ns
+outside the 0.3 ns band around the plan.
+
+C4 closed setup after the tree (-0.01 ns after detailed placement, 289 hold buffers, hold +0.04 ns
+at the fast corner), but global routing stopped at once:
+
+.. code-block:: text
+
+   [ERROR GRT-0029] Pin wire28094/X does not have geometries below the max routing layer (met4).
+
+wire28094 was a sky130_fd_sc_hd__probe_p_8, whose pin is on met5. The CTS stage sets the platform's
+dont-use list only after the PRE hook, so repair_design in flow/pre_cts.tcl could use it. The hook
+now sets that list itself, and C5 is the same run with that change.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C1
+     - C3
+     - C4
+   * - clk_dsp mean insertion, ss (ns)
+     - 5.00
+     - 4.38
+     - 4.39
+   * - clk_dsp register spread about the mean, ss (ns)
+     - about -1.0 to +0.5
+     - -0.15 to +1.23
+     - -0.17 to +0.61
+   * - Port registers, ss (ns)
+     - not measured
+     - 4.25 to 4.62
+     - 4.25 to 4.62
+   * - clk_afe and pclk port registers, ss (ns)
+     - not padded
+     - 3.08 to 3.34
+     - 3.08 to 3.34
+   * - Widest SRAM group, ss (ns)
+     - not measured
+     - 0.675 (u_lms_v)
+     - 0.614 (u_lms_v)
+   * - Setup WNS after repair, ss (ns)
+     - not repaired
+     - -0.28
+     - -0.01
+   * - Hold buffers
+     - not repaired
+     - 343
+     - 289
+
+Open: clk_dsp's insertion stays near 4.4 ns, above the 3.0 to 3.5 ns window and the 4.0 ns limit
+for any sink, because two levels of clock gates with their own subtrees sit below a trunk of about
+1.1 mm. u_lms_v's clock pins arrive about 0.6 ns after its earliest capture register, which breaks
+the 0.3 ns SRAM group of the design review (R1); the other five groups lie within 0.16 to 0.28 ns.
