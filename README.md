@@ -45,6 +45,7 @@ as signed off.
 | `make test` | The test command, run by CI: sign-off's lock, design, bench, coverage and mutant checks, then the flow through global placement with the flow, floorplan and early sign-off checks |
 | `tb/run_bench.sh` | Builds the testbench with Verilator and runs its ten runs |
 | `tests/fourstate/run.sh` | Four-state Icarus check that no control output is unknown after reset |
+| `tests/scan_shift/run.sh [DB]` | Traces the eight scan chains and shifts a pattern through each |
 | `python3 -m model.make_cases` | Writes the bench cases in tests/cases from the reference model |
 | `python3 -m model.selftest` | Checks the model's number formats and convergence |
 | `make views synth floorplan place cts route gds` | The flow stage by stage, each redone when its inputs' content changes |
@@ -78,7 +79,7 @@ as signed off.
 | Scan chains, clock tree | In progress. The first trial misses the insertion window (clk_dsp at 4.2 to 4.6 ns) |
 | Routing, GDS | Open. Global routing of the first trial stopped with GRT-0029 |
 | Full sign-off in both modes | Not run, so nothing in signoff/pending has been judged by a full run |
-| Scan shift simulation | Open |
+| Scan shift simulation | Written (tests/scan_shift). Passes on the first clock-tree database, eight chains of 257 to 921 flops. Not yet run on a routed netlist |
 | Hand-off views (LEF, Liberty, SPEF) | Open |
 | RTL freeze and outline | Not declared |
 
