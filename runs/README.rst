@@ -65,6 +65,65 @@ count standard cells without taps and macros.
      - 96,642
      - 48%
      - place_onehot_select.rst
+   * - C1
+     - 0fcf4be, stock tree
+     - Clock tree
+     - not repaired
+     -
+     -
+     -
+     -
+     - 121,967
+     - 49%
+     - cts_clock_tree.rst
+   * - C3
+     - e3525bb, balanced tree
+     - Clock tree, repaired
+     - -0.28
+     - not reported
+     - +0.05
+     -
+     -
+     - 99,447
+     - 49%
+     - cts_clock_tree.rst
+   * - C5
+     - e3525bb, skew schedule
+     - Clock tree, repaired
+     - -0.01
+     - -0.01
+     - +0.04
+     -
+     -
+     - 99,467
+     - 49%
+     - cts_clock_tree.rst
+   * - G1
+     - as C5
+     - Global route, repair stopped
+     - -0.66
+     - -128
+     -
+     - 0
+     -
+     -
+     -
+     - no record yet
+   * - G2
+     - as C5, repair of the worst 5%
+     - Global route, antennas
+     - -0.643
+     - -102.7
+     - +0.05
+     - 0
+     -
+     - 99,758
+     - 50%
+     - no record yet
+
+From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
+use placement parasitics and rows G the global routes' estimates. C1 and C3 ran on earlier
+placements, so their cell counts differ. Antenna diodes are not counted in Cells.
 
 P1 was made before the move to TAPS = 10 and before the derates were in the constraints, so its
 figures are not comparable with the others. The records list the tool's lines and the fixes.
