@@ -24,8 +24,8 @@ typical-only Liberty, scaled by 1.3 and 0.8, are estimates.
 | Adaptation delay, cycles | at most 6 x TAPS | 30 | bench workload, signoff --only bench |
 | Standard cells | about 40,000 (sign-off bar 80,000 x 1.5) | 49,605 trial synthesis | runs/trial_synthesis.rst |
 | Starting utilization | 46% | 46.43% at the floorplan | make check-clocks on the floorplan of P2 |
-| Setup at ss, 1.60 V, 100 C with OCV | met on all clocks | clk_dsp -0.555 ns after placement, ideal clocks; clk_afe +27.8, pclk +16.8 | run P4 |
-| Hold at ss and ff | met | not yet measured | |
+| Setup at ss, 1.60 V, 100 C with OCV | met on all clocks | clk_dsp -0.555 ns after placement (ideal clocks), -0.01 ns after the tree, -0.643 ns at global route; clk_afe +27.8, pclk +16.8 | runs P4, C5, G2 |
+| Hold at ss and ff | met | +0.05 ns at ff after global route, estimated | run G2 |
 | Insertion at port and pass-through flops | 3.0 to 3.5 ns | clk_dsp 4.2 to 4.6 ns, clk_afe 3.17 to 3.26, pclk 3.08 to 3.34 on the first clock-tree trial (placement parasitics) | make check-clocks |
 | Skew of unscheduled flops | mean plus or minus 0.3 ns | not yet measured | |
 | Scheduled groups | within 0.3 ns of plan, no sink above 4.0 ns | not yet measured | |
@@ -77,7 +77,7 @@ as signed off.
 | Four-state check | Pass (tests/fourstate) |
 | Flow through placement | Done. clk_dsp WNS -0.555 ns at ss with ideal clocks (run P4) |
 | Scan chains, clock tree | In progress. The first trial misses the insertion window (clk_dsp at 4.2 to 4.6 ns) |
-| Routing, GDS | Open. Global routing of the first trial stopped with GRT-0029 |
+| Routing, GDS | Open. Global route G2 has no overflow but misses setup by 0.64 ns, so detailed routing has not started (runs/README.rst) |
 | Full sign-off in both modes | Not run, so nothing in signoff/pending has been judged by a full run |
 | Scan shift simulation | Written (tests/scan_shift). Passes on the first clock-tree database, eight chains of 257 to 921 flops. Not yet run on a routed netlist |
 | Hand-off views (LEF, Liberty, SPEF) | Open |
