@@ -93,6 +93,7 @@ module bodkin_xpic #(
     logic [4:0]       mu_shift;
     logic             frame_start;
     logic [2:0]       frame_id;
+    logic [2:0]       frame_count;
     logic             frames_idle;
     logic             write_window;
     logic             resolve;
@@ -323,6 +324,7 @@ module bodkin_xpic #(
         .mu_shift         (mu_shift),
         .frame_start      (frame_start),
         .frame_id         (frame_id),
+        .frame_count      (frame_count),
         .frames_idle      (frames_idle),
         .write_window     (write_window),
         .resolve          (resolve),
@@ -471,11 +473,13 @@ module bodkin_xpic #(
     );
 
     // Delay trackers
+    // A probe starts inside a running frame, where frame_count equals frame_id,
+    // so the trackers take the register and frame_start stays off their paths.
 
     delay_tracker #(.TAPS(TAPS)) u_tracker0 (
         .clk          (clk_dsp),
         .rst_n        (drst_n),
-        .sweep_phase  (frame_id[1:0]),
+        .sweep_phase  (frame_count[1:0]),
         .probe_first  (probe_first),
         .probe_window (probe_window),
         .resolve      (resolve),
@@ -492,7 +496,7 @@ module bodkin_xpic #(
     delay_tracker #(.TAPS(TAPS)) u_tracker1 (
         .clk          (clk_dsp),
         .rst_n        (drst_n),
-        .sweep_phase  (frame_id[1:0]),
+        .sweep_phase  (frame_count[1:0]),
         .probe_first  (probe_first),
         .probe_window (probe_window),
         .resolve      (resolve),
@@ -509,7 +513,7 @@ module bodkin_xpic #(
     delay_tracker #(.TAPS(TAPS)) u_tracker2 (
         .clk          (clk_dsp),
         .rst_n        (drst_n),
-        .sweep_phase  (frame_id[1:0]),
+        .sweep_phase  (frame_count[1:0]),
         .probe_first  (probe_first),
         .probe_window (probe_window),
         .resolve      (resolve),
@@ -526,7 +530,7 @@ module bodkin_xpic #(
     delay_tracker #(.TAPS(TAPS)) u_tracker3 (
         .clk          (clk_dsp),
         .rst_n        (drst_n),
-        .sweep_phase  (frame_id[1:0]),
+        .sweep_phase  (frame_count[1:0]),
         .probe_first  (probe_first),
         .probe_window (probe_window),
         .resolve      (resolve),
@@ -739,6 +743,7 @@ module bodkin_xpic #(
         .access_valid  (access_valid),
         .access_word   (access_word),
         .frame_id      (frame_id),
+        .frame_count   (frame_count),
         .frames_idle   (frames_idle),
         .reread_sample (reread_any),
         .error_store   (error_store),
@@ -769,6 +774,7 @@ module bodkin_xpic #(
         .access_valid  (access_valid),
         .access_word   (access_word),
         .frame_id      (frame_id),
+        .frame_count   (frame_count),
         .frames_idle   (frames_idle),
         .reread_sample (reread_any),
         .error_store   (error_store),

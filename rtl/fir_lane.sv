@@ -26,8 +26,9 @@ module fir_lane #(
     output logic [19:0] probe_coef
 );
 
-    logic               bank_enable;
-    logic               bank_clk;
+    logic [TAPS-1:0]    slot_clear;
+    logic [TAPS-1:0]    slot_enable;
+    logic [TAPS-1:0]    slot_clk;
     logic [19:0]        coef [TAPS];
     logic [19:0]        weight;
     logic [19:0]        weight_held;
@@ -48,28 +49,25 @@ module fir_lane #(
     logic [25:0]        sum_i;
     logic [25:0]        sum_q;
 
-    // Working-copy bank on its own gated clock
-    assign bank_enable = copy_write || clear;
+    // Working-copy slots, each on its own gated clock
+    // One gate level per slot keeps the clock tree shallow. A clear and a copy
+    // can meet in one cycle only on different slots.
+    for (genvar slot = 0; slot < TAPS; slot++) begin : g_slot
+        assign slot_clear[slot] = clear && clear_slot == 4'(slot);
+        assign slot_enable[slot] = slot_clear[slot] || (copy_write && copy_slot == 4'(slot));
 
-    clock_gate u_bank_gate (
-        .clk         (clk),
-        .enable      (bank_enable),
-        .test_enable (test_mode),
-        .gated_clk   (bank_clk)
-    );
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (slot_enable[slot]),
+            .test_enable (test_mode),
+            .gated_clk   (slot_clk[slot])
+        );
 
-    always_ff @(posedge bank_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int slot = 0; slot < TAPS; slot++) begin
+        always_ff @(posedge slot_clk[slot] or negedge rst_n) begin
+            if (!rst_n) begin
                 coef[slot] <= '0;
-            end
-        end else begin
-            for (int slot = 0; slot < TAPS; slot++) begin
-                if (clear && clear_slot == 4'(slot)) begin
-                    coef[slot] <= '0;
-                end else if (copy_write && copy_slot == 4'(slot)) begin
-                    coef[slot] <= copy_value;
-                end
+            end else begin
+                coef[slot] <= slot_clear[slot] ? 20'd0 : copy_value;
             end
         end
     end

@@ -35,6 +35,7 @@ module frame_sequencer #(
     // Frame events
     output logic            frame_start,
     output logic [2:0]      frame_id,
+    output logic [2:0]      frame_count,
     output logic            frames_idle,
     output logic            write_window,
     output logic            resolve,
@@ -63,7 +64,6 @@ module frame_sequencer #(
 
     logic [LAST:1] started;
     logic          frame_busy;
-    logic [2:0]    frame_count;
     logic [5:0]    sweep_index;
     logic [4:0]    slot_sum;
     logic [3:0]    access_slot;

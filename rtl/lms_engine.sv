@@ -11,6 +11,7 @@ module lms_engine #(
     input  logic            access_valid,
     input  logic [5:0]      access_word,
     input  logic [2:0]      frame_id,
+    input  logic [2:0]      frame_count,
     input  logic            frames_idle,
 
     // Re-read sample, two cycles after its access
@@ -296,7 +297,7 @@ module lms_engine #(
                 if (shift_event[input_index]) begin
                     enter_pending[input_index] <= 1'b1;
                     pending_slot[input_index] <= enter_slot[input_index];
-                    pending_frame[input_index] <= frame_id;
+                    pending_frame[input_index] <= frame_count;
                 end
             end
             if (read_zero) begin
@@ -310,7 +311,10 @@ module lms_engine #(
     assign update_slot = tag[4].word[5:2];
     assign pending_now = shift_event[update_input] || enter_pending[update_input];
     assign pending_slot_now = shift_event[update_input] ? enter_slot[update_input] : pending_slot[update_input];
-    assign pending_frame_now = shift_event[update_input] ? frame_id : pending_frame[update_input];
+    // A shift event falls inside a busy frame, where no frame starts and the
+    // registered count equals frame_id. Take the count to keep frame_start off
+    // the write-back path.
+    assign pending_frame_now = shift_event[update_input] ? frame_count : pending_frame[update_input];
     assign pending_hit = tag[4].valid && pending_now && (pending_slot_now == update_slot);
     assign early_update = (tag[4].frame == pending_frame_now) || (tag[4].frame == pending_frame_now + 3'd1);
     assign write_zero = pending_hit && early_update;
