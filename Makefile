@@ -195,3 +195,6 @@ signoff: gds
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
 	exit $$status
 .PHONY: signoff
+
+# Hand-off views for chip integration
+-include flow/handoff.mk
