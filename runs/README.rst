@@ -108,7 +108,7 @@ count standard cells without taps and macros.
      -
      -
      -
-     - no record yet
+     - route.rst
    * - G2
      - as C5, repair of the worst 5%
      - Global route, antennas
@@ -119,7 +119,7 @@ count standard cells without taps and macros.
      -
      - 99,758
      - 50%
-     - no record yet
+     - route.rst
 
 From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
 use placement parasitics and rows G the global routes' estimates. C1 and C3 ran on earlier

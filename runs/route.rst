@@ -1,0 +1,40 @@
+Global and detailed routing
+===========================
+
+These runs route the clock-tree database of run C5 (cts_clock_tree.rst) in the ORFS stages with
+flow/pre_global_route.tcl and flow/post_global_route.tcl as hooks, on eight threads. Signals use
+met1 to met4 and the clock met3 and met4. Timing is at ss_100C_1v60 for setup and ff_n40C_1v95 for
+hold, with the flow's SDC.
+
+Global routing
+--------------
+
+The hook reserves 45% of met1, 35% of met2 and 10% of met3 and met4 for pin access, in place of the
+stock 20% on every layer. The router removed its overflow in 11 extra iterations:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            449880        158961           35.33%             0 /  0 /  0
+   met2            500340        168497           33.68%             0 /  0 /  0
+   met3            516329        123569           23.93%             0 /  0 /  0
+   met4            354058         41922           11.84%             0 /  0 /  0
+   Total          1820607        492949           27.08%             0 /  0 /  0
+
+The incremental routes after repair left five gcells with an overflow of 1 to 3 on vertical
+tracks, near x = 1304 um and x = 670 to 900 um in the centre band, among clock and scan-enable
+nets. The detailed router resolves such spots.
+
+With the global routes' estimates, setup read -2.07 ns at the start of repair, against -0.01 ns
+after the tree with placement estimates. In run G1 repair over every failing endpoint ran for 28
+minutes, reached -0.66 ns and -128 ns of TNS on 592 endpoints, and was stopped: the worst path, the
+write data of u_lms_h's SRAM, did not move in its last 15 minutes. Run G2 repairs the worst 5% of
+endpoints for total slack (TNS_END_PERCENT set in the hook) and ended at -0.643 ns and -102.7 ns
+on 367 endpoints, with 38 more hold buffers (327 in all, 0.45% of the standard-cell area).
+
+Antennas were repaired twice. The stage's own repair (MAX_REPAIR_ANTENNAS_ITER_GRT, left at the
+flow's default) inserted 4,721 diodes in five rounds and left 9 nets. The hook then repaired again
+with a ratio margin of 30%, because the SRAM pins carry only an estimated gate area: it found 716
+violations at that margin, inserted another 5,082 diodes and left 2 nets without the margin, one of
+them u_lane_0_v.term_i[6]. The 9,803 diodes are far more than the nets need, and the stage's own
+repair should be turned off in favour of the hook's.
