@@ -29,7 +29,7 @@ SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.tcl flow/bodkin_xpic.flow.sdc c
 OUTLINE_INPUTS := $(RESULTS)/1_synth.odb flow/outline.tcl flow/geometry.tcl
 FLOORPLAN_INPUTS := $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(WORK)/outline.mk flow/config.mk \
 	flow/geometry.tcl flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(VIEW_OUTPUTS)
-GPLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/connect_supplies.tcl
+GPLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/sync_pairs.tcl flow/connect_supplies.tcl
 PLACE_INPUTS := $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/pre_resize.tcl flow/pre_detail_place.tcl \
 	flow/connect_supplies.tcl
 
@@ -130,7 +130,7 @@ test: check-sources ci-flow
 
 # Back end: scan chains and clock tree, routing, fill and GDS
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/backend.mk \
-	flow/pre_cts.tcl flow/scan_stitch.tcl flow/cts.tcl flow/clock_report.tcl flow/skew_schedule.tcl flow/skew_schedule.csv \
+	flow/pre_cts.tcl flow/scan_stitch.tcl flow/gate_split.tcl flow/cts.tcl flow/gate_leaves.tcl flow/clock_report.tcl flow/skew_schedule.tcl flow/skew_schedule.csv \
 	flow/bodkin_xpic.flow.sdc constraints/func.sdc
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/backend.mk \
 	flow/pre_global_route.tcl flow/post_global_route.tcl

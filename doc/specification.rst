@@ -518,6 +518,16 @@ its capture registers form one sink group. Scheduled groups take one planned off
 about 0.8 ns at the slow corner, and no sink is later than 4.0 ns. The lane accumulators get no
 offset.
 
+The tree is built in three steps. Before the tree, every clock gate that drives more than 24
+registers is split into clones, one for each tile of its registers, and the SRAM clock pins are
+taken off the clock net. The tree builder then builds each clock's tree without counting the
+gates' own subtrees. After the tree, each gate is moved up to the net that drives its leaf buffer,
+its subtree is replaced by one clock buffer beside its registers, and the SRAM clock pins join the
+leaf of their nearest capture register. A clkbuf_16 beside each clock port drives the trunk, early
+leaves are delayed towards the late tenth of the registers, and the scheduled groups get their
+buffers on their leaf nets. The lane working copies have one ``clock_gate`` for each slot, so no
+register sits behind two gates.
+
 Timing budgets at the slow corner
 ---------------------------------
 

@@ -25,6 +25,9 @@ foreach entry $::sram_clock_pins {
     puts "Clock: $name/$pin on leaf net [$best getName]"
 }
 
+# Bring the gates to leaf depth
+source $::env(BODKIN_ROOT)/flow/gate_leaves.tcl
+
 # Time the ports from the built tree
 set ::clock_tree_built 1
 source $::env(BODKIN_SDC)

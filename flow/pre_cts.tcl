@@ -27,6 +27,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Split large clock gates so that each drives one leaf of registers
+source $::env(BODKIN_ROOT)/flow/gate_split.tcl
+
 # Build a tree for scan enable, in tiles that grow threefold a level, so that
 # its depth stays near five buffers. Repair alone strings one long chain of
 # buffers along the net's Steiner tree.

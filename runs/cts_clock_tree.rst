@@ -139,6 +139,68 @@ Results
      - 343
      - 289
 
+These figures led to the changes below.
+
+Gates at leaf depth (trials on P5, C6)
+--------------------------------------
+
+The trials below ran the tree builder alone on the placement of P5 (commit dc86c8a), with the same
+scan stitching, and measured clk_dsp at ss_100C_1v60 with placement parasitics, before any
+balancing, padding or schedule. The stock tree, with one gate level in the lanes, still put clk_dsp
+at 5.45 ns. Its latest path showed where the time went:
+
+.. code-block:: text
+
+   port clk_dsp                                     1.156  (1.1 mm of port wire to the root)
+   clkbuf_1_0_0_clk_dsp         -> delaybuf_21..17  2.35 to 4.66  (seven delay buffers)
+   u_lane_3_h.g_slot[6].u_gate.u_cell/CLK           5.313
+   clkbuf_0_ and clkbuf_1_1__f_ below the gate      5.62, 5.88
+   u_lane_3_h.coef[78]$_DFF_PN0_/CLK                6.189
+
+The builder treats each gate as a sink with the delay of its own subtree, grows two levels of
+buffers even below a gate of 20 registers, and pads the free registers at the root to match.
+Gates of up to 277 registers had three levels below them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Mean (ns)
+     - Min to max (ns)
+     - Port registers (ns)
+   * - Stock tree
+     - 5.45
+     - 4.37 to 6.19
+     - 5.45 to 5.69
+   * - Trunk buffer at the port after the tree
+     - 4.63
+     - 3.56 to 5.38
+     - 4.64 to 4.88
+   * - Same, builder without insertion delay (-no_insertion_delay)
+     - 4.05
+     - 3.00 to 5.75
+     - 3.31 to 3.74
+   * - Same, gates split to 24 registers and their subtrees removed
+     - 3.93
+     - 3.11 to 4.87
+     - 3.46 to 3.61
+   * - Same, each gate moved up a level with one clock buffer below it
+     - 3.82
+     - 3.12 to 4.45
+     - 3.50 to 3.67
+   * - Same, each gate placed beside that buffer
+     - 3.81
+     - 3.14 to 4.25
+     - 3.54 to 3.70
+
+A gate that drives 24 registers directly, with no buffer, reached them 1.36 ns after its clock
+pin, so every gate keeps one clock buffer. The last row is now the flow: flow/gate_split.tcl
+splits every gate of more than 24 registers into clones by tile before the tree (25 gates gave
+61 clones), CTS_ARGS adds -no_insertion_delay, and flow/gate_leaves.tcl removes the subtrees
+below the gates, moves each gate up to the net that drives its leaf buffer and gives it one
+clkbuf_16 at its registers' centre. The trunk buffer, leaf balancing, SRAM groups, padding and the
+schedule follow as before.
+
 Open: clk_dsp's insertion stays near 4.4 ns, above the 3.0 to 3.5 ns window and the 4.0 ns limit
 for any sink, because two levels of clock gates with their own subtrees sit below a trunk of about
 1.1 mm. u_lms_v's clock pins arrive about 0.6 ns after its earliest capture register, which breaks
