@@ -65,6 +65,28 @@ count standard cells without taps and macros.
      - 96,642
      - 48%
      - place_onehot_select.rst
+   * - P5
+     - dc86c8a (frame count, slot gates)
+     - Detailed placement
+     - +0.049
+     - 0.00
+     - -
+     - -
+     - -
+     - not counted
+     - -
+     - place_frame_count.rst
+   * - P6
+     - 79a12b2 (synchronizer stages together)
+     - Detailed placement
+     - +0.038
+     - 0.00
+     - -
+     - -
+     - -
+     - 97,415
+     - 47%
+     - place_frame_count.rst
    * - C1
      - 0fcf4be, stock tree
      - Clock tree
@@ -97,6 +119,17 @@ count standard cells without taps and macros.
      -
      - 99,467
      - 49%
+     - cts_clock_tree.rst
+   * - C6
+     - 79a12b2, gates at leaf depth
+     - Clock tree, repaired
+     - +0.022
+     - 0.00
+     - +0.05
+     - -
+     - -
+     - 100,189
+     - 48%
      - cts_clock_tree.rst
    * - G1
      - as C5

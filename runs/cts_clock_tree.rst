@@ -201,6 +201,47 @@ below the gates, moves each gate up to the net that drives its leaf buffer and g
 clkbuf_16 at its registers' centre. The trunk buffer, leaf balancing, SRAM groups, padding and the
 schedule follow as before.
 
+Run C6 is that flow on the placement of P6 (commit 79a12b2). The tree builder and the leaf step
+put clk_dsp at 4.56 ns before the trunk buffer, and 3.95 ns after the trunk buffer and three
+rounds of leaf balancing. Repair after the tree closed setup at +0.022 ns with placement
+parasitics and left hold at +0.050 ns at the fast corner with 148 hold buffers. make check-clocks
+on its database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss_100C_1v60
+     - C4
+     - C6
+   * - clk_dsp unscheduled flops, min to max (ns)
+     - not measured
+     - 3.830 to 4.854, mean 3.995
+   * - clk_dsp port registers and pass-through flops (ns)
+     - 4.25 to 4.62
+     - 3.913 to 4.655
+   * - Unscheduled flops outside 0.3 ns of the mean
+     - 190
+     - 173
+   * - Sinks above 4.0 ns
+     - 5,533
+     - 2,039
+   * - SRAM groups over 0.3 ns
+     - u_lms_v 0.614
+     - u_delay0 0.850, u_lms_v 0.776
+   * - lane_products achieved (planned +0.50), ss and ff
+     - +0.536, +0.237
+     - +0.533, +0.193
+   * - clk_afe and pclk port registers (ns)
+     - 3.08 to 3.34
+     - 3.251 to 3.369, 3.180 to 3.391
+   * - Hold buffers, share of standard-cell area
+     - 0.40%
+     - 0.21%
+
+The late sinks sit around u_delay0 and u_lms_v, where the SRAM clock pins joined a late leaf
+(u_delay0.head[1] at 4.854 ns). The fast corner shrinks the schedule to +0.193 ns, 0.307 ns short
+of the plan, so the lane_products group fails there by 7 ps.
+
 Open: clk_dsp's insertion stays near 4.4 ns, above the 3.0 to 3.5 ns window and the 4.0 ns limit
 for any sink, because two levels of clock gates with their own subtrees sit below a trunk of about
 1.1 mm. u_lms_v's clock pins arrive about 0.6 ns after its earliest capture register, which breaks

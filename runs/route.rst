@@ -38,3 +38,32 @@ with a ratio margin of 30%, because the SRAM pins carry only an estimated gate a
 violations at that margin, inserted another 5,082 diodes and left 2 nets without the margin, one of
 them u_lane_0_v.term_i[6]. The 9,803 diodes are far more than the nets need, and the stage's own
 repair should be turned off in favour of the hook's.
+
+Run R1: routing of the tree with gates at leaf depth
+----------------------------------------------------
+
+R1 routes the clock-tree database of C6 (commit 79a12b2) with the same hooks on ten threads. The
+stage's own antenna repair is now off (MAX_REPAIR_ANTENNAS_ITER_GRT left empty), so only the hook
+repairs, with its 30% margin.
+
+Global routing reached no overflow after 11 extra iterations, with usage close to G2's:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            453553        158541           34.96%             0 /  0 /  0
+   met2            501590        168863           33.67%             0 /  0 /  0
+   met3            519879        119384           22.96%             0 /  0 /  0
+   met4            355058         45066           12.69%             0 /  0 /  0
+
+With the global routes' estimates, setup read -1.787 ns and -325.3 ns of TNS at the start of
+repair, against +0.022 ns after the tree with placement estimates. The worst endpoints were the
+trackers' energy registers (the squares of four working-copy values and their sum in one cycle)
+and the stream's pair register behind the slicer, the two paths left at -0.33 and -0.35 ns in P4.
+Repair of the worst 5% of endpoints took 4 minutes and ended at -0.343 ns and -56.7 ns on 171
+endpoints, worst at u_lane_0_v.term_i[19]; hold was repaired to +0.051 ns with 27 buffers.
+
+The hook's antenna repair inserted 8,220 diodes in five rounds (4,330, 1,789, 992, 638 and 471)
+and left 16 nets above the ratio with its margin. That is 1,600 fewer than G2's two repairs, and
+still far more diodes than the nets need: the margin of 30% is applied to every net, not only to
+the SRAM inputs that carry an estimated gate area.
