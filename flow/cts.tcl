@@ -82,7 +82,7 @@ proc balance_sram_groups {corner} {
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
-        for {set round 1} {$round <= 4} {incr round} {
+        for {set round 1} {$round <= 6} {incr round} {
             set latest 0.0
             foreach pin {clk0 clk1} {
                 set latest [expr {max($latest, [clock_report::pin_latency "[$inst getName]/$pin" clk_dsp $corner])}]
@@ -112,12 +112,19 @@ proc balance_sram_groups {corner} {
                 if {[tcl::mathfunc::min {*}$times] > $latest - 0.2} continue
                 set driver [$block findInst $name]
 
-                # Delay only a leaf, whose loads are all registers
+                # Delay only a leaf, whose loads are all registers or the tree
+                # builder's dummy loads, whose outputs are left open
                 set leaf 1
                 foreach load [[[$driver findITerm [expr {[$driver findITerm X] ne "NULL" ? "X" : "GCLK"}]] getNet] getITerms] {
                     if {[$load isOutputSignal]} continue
-                    set master [[$load getInst] getMaster]
-                    if {![$master isBlock] && [$master findMTerm SCD] eq "NULL"} { set leaf 0 }
+                    set cell [$load getInst]
+                    set master [$cell getMaster]
+                    if {[$master isBlock] || [$master findMTerm SCD] ne "NULL"} continue
+                    set open 1
+                    foreach output [$cell getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set open 0 }
+                    }
+                    if {!$open} { set leaf 0 }
                 }
                 if {!$leaf} continue
                 set input [expr {[$driver findITerm A] ne "NULL" ? "A" : "CLK"}]

@@ -18,8 +18,10 @@ set centre [expr {round($centre_lly)}]-[expr {round($centre_ury)}]
 # capture registers and FIFOs sit in the west column between both SRAM rows
 set_io_pin_constraint -region left:$centre -pin_names [port_names {clk_afe rst_afe_n afe_data[*]}]
 
-# East: clk_dsp enters at the centre band's height, where its trunk starts
-set_io_pin_constraint -region right:$centre -pin_names [port_names {clk_dsp rst_dsp_n}]
+# East: clk_dsp enters at the middle of the centre band, where its trunk starts
+set middle [expr {($centre_lly + $centre_ury) / 2}]
+set_io_pin_constraint -region right:[expr {round($middle - 10)}]-[expr {round($middle + 10)}] -pin_names clk_dsp
+set_io_pin_constraint -region right:$centre -pin_names rst_dsp_n
 
 # East: stream output and APB
 set_io_pin_constraint -region right:* \
