@@ -1,5 +1,17 @@
 # Global routing resources
 
+# Take the tree's non-default rules off the clock nets. With them, the
+# incremental global route of the antenna repair after detailed routing
+# stopped with GRT-0183 (heap underflow during 3D maze routing).
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "Route: non-default rules taken off $ndr_nets nets"
+
 # Reserve more of met1 and met2 for pin access, and little of met3 and met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
