@@ -67,3 +67,23 @@ The hook's antenna repair inserted 8,220 diodes in five rounds (4,330, 1,789, 99
 and left 16 nets above the ratio with its margin. That is 1,600 fewer than G2's two repairs, and
 still far more diodes than the nets need: the margin of 30% is applied to every net, not only to
 the SRAM inputs that carry an estimated gate area.
+
+Detailed routing took 23 minutes on ten threads and ended with no violation. The first pass left
+40,699, mostly met1 shorts and spacing, which the repair passes cleared:
+
+.. code-block:: text
+
+   iteration    0      1      2     3    4   5  6  7  8  9  10  11
+   violations   40699  21101  19625 2826 162 23 7  7  1  1  1   0
+
+The stage's antenna check then found 89 violations, and the repair's incremental global route
+stopped before the database was written:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_dsp
+   [ERROR GRT-0183] Net net24901: heap underflow during 3D maze routing.
+   Error: detail_route.tcl, 71 GRT-0183
+
+The tree's root nets carry the tree builder's non-default rule. flow/pre_global_route.tcl now takes
+every non-default rule off before global routing, and the next runs route from there.
