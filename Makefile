@@ -157,8 +157,9 @@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc &: $(STAMPS)/route.hash
 
 # Final database, reports and stream
 gds: $(RESULTS)/6_final.gds
+# The stream merges the kit's SRAM layout into the macros' places
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds &: $(STAMPS)/gds.hash
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS) ADDITIONAL_GDS=$(KIT_SRAM)/gds/$(SRAM).gds do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 .PHONY: cts route gds
 
