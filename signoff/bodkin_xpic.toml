@@ -27,6 +27,12 @@ sdc = ["constraints/shift.sdc"]
 name = ["u_*u_sram*u_macro/addr0*", "u_*u_sram*u_macro/addr1*", "u_*u_sram*u_macro/wmask0*"]
 reason = "The SRAM Liberty limits these pins to 0.04 ns, beyond its own table of input slews and beyond any cell at the slow corner. The run-time views drop the limit and the SDC's design-wide max transition holds them."
 
+# APB byte offset
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Every register is a 32-bit word, so bits 1:0 of the byte address are ignored, as the interface description's port table states."
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -80,5 +86,5 @@ reason = "test_mode bypasses each reset_sync, so in shift the reset ports drive 
 # Supply feed: both ends of every met5 strap, where the chip grid meets the block.
 # Printed by flow/power_sources.tcl from the floorplan; refresh it when the outline moves.
 [power]
-sources.VDD = [["met5", 1.00, 1697.28], ["met5", 2326.14, 1697.28], ["met5", 1.00, 1642.88], ["met5", 2326.14, 1642.88], ["met5", 1.00, 1588.48], ["met5", 2326.14, 1588.48], ["met5", 1.00, 1534.08], ["met5", 2326.14, 1534.08], ["met5", 1.00, 1479.68], ["met5", 2326.14, 1479.68], ["met5", 1.00, 1425.28], ["met5", 2326.14, 1425.28], ["met5", 1.00, 1370.88], ["met5", 2326.14, 1370.88], ["met5", 1.00, 1316.48], ["met5", 2326.14, 1316.48], ["met5", 1.00, 1262.08], ["met5", 2326.14, 1262.08], ["met5", 1.00, 1207.68], ["met5", 2326.14, 1207.68], ["met5", 1.00, 1153.28], ["met5", 2326.14, 1153.28], ["met5", 1.00, 1098.88], ["met5", 2326.14, 1098.88], ["met5", 1.00, 1044.48], ["met5", 2326.14, 1044.48], ["met5", 1.00, 990.08], ["met5", 2326.14, 990.08], ["met5", 1.00, 935.68], ["met5", 2326.14, 935.68], ["met5", 1.00, 881.28], ["met5", 2326.14, 881.28], ["met5", 1.00, 826.88], ["met5", 2326.14, 826.88], ["met5", 1.00, 772.48], ["met5", 2326.14, 772.48], ["met5", 1.00, 718.08], ["met5", 2326.14, 718.08], ["met5", 1.00, 663.68], ["met5", 2326.14, 663.68], ["met5", 1.00, 609.28], ["met5", 2326.14, 609.28], ["met5", 1.00, 554.88], ["met5", 2326.14, 554.88], ["met5", 1.00, 500.48], ["met5", 2326.14, 500.48], ["met5", 1.00, 446.08], ["met5", 2326.14, 446.08], ["met5", 1.00, 391.68], ["met5", 2326.14, 391.68], ["met5", 1.00, 337.28], ["met5", 2326.14, 337.28], ["met5", 1.00, 282.88], ["met5", 2326.14, 282.88], ["met5", 1.00, 228.48], ["met5", 2326.14, 228.48], ["met5", 1.00, 174.08], ["met5", 2326.14, 174.08], ["met5", 1.00, 119.68], ["met5", 2326.14, 119.68], ["met5", 1.00, 65.28], ["met5", 2326.14, 65.28]]
-sources.VSS = [["met5", 1.00, 1724.48], ["met5", 2326.14, 1724.48], ["met5", 1.00, 1670.08], ["met5", 2326.14, 1670.08], ["met5", 1.00, 1615.68], ["met5", 2326.14, 1615.68], ["met5", 1.00, 1561.28], ["met5", 2326.14, 1561.28], ["met5", 1.00, 1506.88], ["met5", 2326.14, 1506.88], ["met5", 1.00, 1452.48], ["met5", 2326.14, 1452.48], ["met5", 1.00, 1398.08], ["met5", 2326.14, 1398.08], ["met5", 1.00, 1343.68], ["met5", 2326.14, 1343.68], ["met5", 1.00, 1289.28], ["met5", 2326.14, 1289.28], ["met5", 1.00, 1234.88], ["met5", 2326.14, 1234.88], ["met5", 1.00, 1180.48], ["met5", 2326.14, 1180.48], ["met5", 1.00, 1126.08], ["met5", 2326.14, 1126.08], ["met5", 1.00, 1071.68], ["met5", 2326.14, 1071.68], ["met5", 1.00, 1017.28], ["met5", 2326.14, 1017.28], ["met5", 1.00, 962.88], ["met5", 2326.14, 962.88], ["met5", 1.00, 908.48], ["met5", 2326.14, 908.48], ["met5", 1.00, 854.08], ["met5", 2326.14, 854.08], ["met5", 1.00, 799.68], ["met5", 2326.14, 799.68], ["met5", 1.00, 745.28], ["met5", 2326.14, 745.28], ["met5", 1.00, 690.88], ["met5", 2326.14, 690.88], ["met5", 1.00, 636.48], ["met5", 2326.14, 636.48], ["met5", 1.00, 582.08], ["met5", 2326.14, 582.08], ["met5", 1.00, 527.68], ["met5", 2326.14, 527.68], ["met5", 1.00, 473.28], ["met5", 2326.14, 473.28], ["met5", 1.00, 418.88], ["met5", 2326.14, 418.88], ["met5", 1.00, 364.48], ["met5", 2326.14, 364.48], ["met5", 1.00, 310.08], ["met5", 2326.14, 310.08], ["met5", 1.00, 255.68], ["met5", 2326.14, 255.68], ["met5", 1.00, 201.28], ["met5", 2326.14, 201.28], ["met5", 1.00, 146.88], ["met5", 2326.14, 146.88], ["met5", 1.00, 92.48], ["met5", 2326.14, 92.48], ["met5", 1.00, 38.08], ["met5", 2326.14, 38.08]]
+sources.VDD = [["met5", 1.00, 1697.28], ["met5", 2304.98, 1697.28], ["met5", 1.00, 1642.88], ["met5", 2304.98, 1642.88], ["met5", 1.00, 1588.48], ["met5", 2304.98, 1588.48], ["met5", 1.00, 1534.08], ["met5", 2304.98, 1534.08], ["met5", 1.00, 1479.68], ["met5", 2304.98, 1479.68], ["met5", 1.00, 1425.28], ["met5", 2304.98, 1425.28], ["met5", 1.00, 1370.88], ["met5", 2304.98, 1370.88], ["met5", 1.00, 1316.48], ["met5", 2304.98, 1316.48], ["met5", 1.00, 1262.08], ["met5", 2304.98, 1262.08], ["met5", 1.00, 1207.68], ["met5", 2304.98, 1207.68], ["met5", 1.00, 1153.28], ["met5", 2304.98, 1153.28], ["met5", 1.00, 1098.88], ["met5", 2304.98, 1098.88], ["met5", 1.00, 1044.48], ["met5", 2304.98, 1044.48], ["met5", 1.00, 990.08], ["met5", 2304.98, 990.08], ["met5", 1.00, 935.68], ["met5", 2304.98, 935.68], ["met5", 1.00, 881.28], ["met5", 2304.98, 881.28], ["met5", 1.00, 826.88], ["met5", 2304.98, 826.88], ["met5", 1.00, 772.48], ["met5", 2304.98, 772.48], ["met5", 1.00, 718.08], ["met5", 2304.98, 718.08], ["met5", 1.00, 663.68], ["met5", 2304.98, 663.68], ["met5", 1.00, 609.28], ["met5", 2304.98, 609.28], ["met5", 1.00, 554.88], ["met5", 2304.98, 554.88], ["met5", 1.00, 500.48], ["met5", 2304.98, 500.48], ["met5", 1.00, 446.08], ["met5", 2304.98, 446.08], ["met5", 1.00, 391.68], ["met5", 2304.98, 391.68], ["met5", 1.00, 337.28], ["met5", 2304.98, 337.28], ["met5", 1.00, 282.88], ["met5", 2304.98, 282.88], ["met5", 1.00, 228.48], ["met5", 2304.98, 228.48], ["met5", 1.00, 174.08], ["met5", 2304.98, 174.08], ["met5", 1.00, 119.68], ["met5", 2304.98, 119.68], ["met5", 1.00, 65.28], ["met5", 2304.98, 65.28]]
+sources.VSS = [["met5", 1.00, 1724.48], ["met5", 2304.98, 1724.48], ["met5", 1.00, 1670.08], ["met5", 2304.98, 1670.08], ["met5", 1.00, 1615.68], ["met5", 2304.98, 1615.68], ["met5", 1.00, 1561.28], ["met5", 2304.98, 1561.28], ["met5", 1.00, 1506.88], ["met5", 2304.98, 1506.88], ["met5", 1.00, 1452.48], ["met5", 2304.98, 1452.48], ["met5", 1.00, 1398.08], ["met5", 2304.98, 1398.08], ["met5", 1.00, 1343.68], ["met5", 2304.98, 1343.68], ["met5", 1.00, 1289.28], ["met5", 2304.98, 1289.28], ["met5", 1.00, 1234.88], ["met5", 2304.98, 1234.88], ["met5", 1.00, 1180.48], ["met5", 2304.98, 1180.48], ["met5", 1.00, 1126.08], ["met5", 2304.98, 1126.08], ["met5", 1.00, 1071.68], ["met5", 2304.98, 1071.68], ["met5", 1.00, 1017.28], ["met5", 2304.98, 1017.28], ["met5", 1.00, 962.88], ["met5", 2304.98, 962.88], ["met5", 1.00, 908.48], ["met5", 2304.98, 908.48], ["met5", 1.00, 854.08], ["met5", 2304.98, 854.08], ["met5", 1.00, 799.68], ["met5", 2304.98, 799.68], ["met5", 1.00, 745.28], ["met5", 2304.98, 745.28], ["met5", 1.00, 690.88], ["met5", 2304.98, 690.88], ["met5", 1.00, 636.48], ["met5", 2304.98, 636.48], ["met5", 1.00, 582.08], ["met5", 2304.98, 582.08], ["met5", 1.00, 527.68], ["met5", 2304.98, 527.68], ["met5", 1.00, 473.28], ["met5", 2304.98, 473.28], ["met5", 1.00, 418.88], ["met5", 2304.98, 418.88], ["met5", 1.00, 364.48], ["met5", 2304.98, 364.48], ["met5", 1.00, 310.08], ["met5", 2304.98, 310.08], ["met5", 1.00, 255.68], ["met5", 2304.98, 255.68], ["met5", 1.00, 201.28], ["met5", 2304.98, 201.28], ["met5", 1.00, 146.88], ["met5", 2304.98, 146.88], ["met5", 1.00, 92.48], ["met5", 2304.98, 92.48], ["met5", 1.00, 38.08], ["met5", 2304.98, 38.08]]

@@ -18,16 +18,24 @@ set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Sum the cells and macros over the core
+# Filler cells are left out, as report_design_area leaves them out, so that a
+# routed database with its gaps filled reads as placed.
 set cells 0.0
 set macros 0.0
+set fill 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($units * $units)}]
     if {[$master isBlock]} {
         set macros [expr {$macros + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        set fill [expr {$fill + $area}]
     } else {
         set cells [expr {$cells + $area}]
     }
+}
+if {$fill > 0} {
+    puts [format "Filler cells %.0f um2, not counted" $fill]
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($units * $units)}]
