@@ -199,3 +199,12 @@ signoff: gds
 
 # Hand-off views for chip integration
 -include flow/handoff.mk
+
+# Layout picture for the README, from the final database as it stands
+PICTURE_ODB ?= $(RESULTS)/6_final.odb
+picture:
+	@test -s $(PICTURE_ODB) || { echo "picture: $(PICTURE_ODB) is missing"; exit 1; }
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=build/routed.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_init -exit scripts/layout_picture.tcl
+	convert build/routed.png -resize 640x -colors 64 PNG8:runs/routed.png
+.PHONY: picture

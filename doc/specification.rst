@@ -21,6 +21,13 @@ at TAPS = 10, 50,952 at 12 and 54,302 at 14, and the default is the legal value 
 nearest the planned 40,000. Most cells sit in the lane multipliers and the trackers' squarers, whose
 number does not depend on TAPS, so the count changes little with it.
 
+The RTL is frozen at TAPS = 10. Placement at the slow corner with scan flops, clock gates, derates
+and uncertainty came within 0.14 ns of setup with ideal clocks (run P7), and the routed layout met
+setup and hold in func at every corner (sign-off run S3), so no pipeline change is called for. The
+one setup miss, in shift, lies in how the scan enable is constrained, not in the pipeline. Later changes go in as ECOs on the frozen design's database. For the frozen netlist, 46%
+starting utilization and a 4:3 outline give a die of 2305.98 by 1735.36 um (4,001,705 um2) and a
+core of 2285.74 by 1713.60 um.
+
 .. list-table::
    :header-rows: 1
 
@@ -41,7 +48,7 @@ number does not depend on TAPS, so the count changes little with it.
      - 15 MHz (66.667 ns)
    * - Coefficients per LMS engine
      - 4F
-     - 48
+     - 40
    * - Adaptation delay
      - 3F cycles (limit 6F)
      - 30 cycles

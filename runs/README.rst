@@ -87,6 +87,17 @@ count standard cells without taps and macros.
      - 97,415
      - 47%
      - place_frame_count.rst
+   * - P7
+     - 0de319a (clk_dsp at the band's middle)
+     - Detailed placement
+     - -0.14
+     - -0.26
+     - -
+     - -
+     - -
+     - not counted
+     - -
+     - route.rst
    * - C1
      - 0fcf4be, stock tree
      - Clock tree
@@ -131,6 +142,17 @@ count standard cells without taps and macros.
      - 100,189
      - 48%
      - cts_clock_tree.rst
+   * - C7
+     - 0de319a, SRAM groups with dummy loads
+     - Clock tree, repaired
+     - +0.006
+     - 0.00
+     - +0.05
+     - -
+     - -
+     - not counted
+     - -
+     - route.rst
    * - G1
      - as C5
      - Global route, repair stopped
@@ -153,6 +175,28 @@ count standard cells without taps and macros.
      - 99,758
      - 50%
      - route.rst
+   * - R1
+     - 79a12b2 (C6)
+     - Detailed route, stopped by GRT-0183 in antenna repair
+     - -0.343 at global route
+     - -56.7
+     - +0.05
+     - 0
+     - 0
+     - -
+     - -
+     - route.rst
+   * - R2
+     - 9792da4 (C7), stream fix
+     - GDS, sign-off S1 to S3
+     - +0.263 extracted
+     - 0.00
+     - +0.014 at ff
+     - 0
+     - 0
+     - 100,565
+     - 49%
+     - route.rst, signoff_first.rst
 
 From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
 use placement parasitics and rows G the global routes' estimates. C1 and C3 ran on earlier
@@ -164,4 +208,6 @@ figures are not comparable with the others. The records list the tool's lines an
 Figures that rest on the SRAM's timing are estimates, because its Liberty is typical only and is
 scaled by 1.3 for the slow corner.
 
-Other records: trial_synthesis.rst (the choice of TAPS).
+Rows R use extracted parasitics from sign-off once routed. Other records: trial_synthesis.rst
+(the choice of TAPS), signoff_first.rst (the first sign-off runs). routed.png is written by make
+picture from the final database of R2, and signoff.csv by signoff run --record.

@@ -87,3 +87,41 @@ stopped before the database was written:
 
 The tree's root nets carry the tree builder's non-default rule. flow/pre_global_route.tcl now takes
 every non-default rule off before global routing, and the next runs route from there.
+
+Run R2: the routed and streamed database
+----------------------------------------
+
+R2 is the whole flow from synthesis at commits 0de319a and 9792da4 on six threads: clk_dsp pinned
+at the middle of the centre band (P7), the SRAM group step allowed to delay leaves that also drive
+the tree builder's dummy loads (C7), the schedule planned at +0.40 ns, and the non-default rules
+taken off before global routing. A second build of the same commit on eight threads gave the same
+violation count after the first detailed-routing pass (41,457) and was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Detailed placement (P7, ideal clocks)
+     - -0.14 ns, -0.26 ns TNS
+   * - Clock tree after repair (C7, placement parasitics)
+     - +0.006 ns, hold +0.051 ns with 83 hold buffers; SRAM groups 0.13 to 0.18 ns
+   * - Global route after repair (routes' estimates)
+     - -0.262 ns, -49.7 ns TNS on 91 endpoints, hold +0.052 ns, no overflow
+   * - Antenna diodes from the hook
+     - 8,929 in five rounds, 16 nets left
+   * - Detailed route
+     - 41,457 violations after the first pass, 0 after the last, in 60 minutes with three rounds of
+       antenna repair (229 and 176 more diodes), 13 nets left over the ratio
+   * - Sign-off parasitics, func at ss (S3)
+     - +0.263 ns setup, +0.187 ns hold
+
+The first stream stopped in def2stream, because the SRAM LEF cell had no GDS cell to merge:
+
+.. code-block:: text
+
+   [ERROR] LEF Cell 'sky130_sram_1kbyte_1rw1r_32x256_8' has no matching GDS/OAS cell. Cell will be empty.
+
+The gds stage now passes the kit's SRAM GDS to the merge, and the stream (122 MB) then matched
+every LEF cell. Setup read 0.5 ns better with extracted parasitics than with the global routes'
+estimates.

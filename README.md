@@ -8,30 +8,37 @@ centroid tracker, and sends one equalized symbol pair per symbol on AXI4-Stream.
 block, `bodkin_xpic`, of about 50,000 sky130hd cells (trial synthesis) and six
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, clocked at 75 MHz, with TAPS = 10 (7.5 Mbaud).
 
-**The design is not signed off.** It has been taken through detailed placement, and the clock tree,
-scan stitching and routing are in progress. The open items are listed below and in signoff/pending.
+**The design is not signed off.** It has been routed and streamed (run R2), and the whole sign-off
+has run on it in both modes (runs/signoff_first.rst). func meets setup and hold at every corner,
+DRC, LVS and IR drop are clean, and the open items are listed below and in signoff/pending.
+The RTL is frozen.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 ## Targets
 
-Figures are from the run named in the last column (runs/README.rst). Figures that rest on the SRAM's
-typical-only Liberty, scaled by 1.3 and 0.8, are estimates.
+Figures are from the run named in the last column (runs/README.rst). S3 is the sign-off run of
+the committed configuration on the routed database of R2. Figures that rest on the SRAM's typical-only Liberty, scaled by
+1.3 and 0.8, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per symbol | at most 12 (TAPS) | 10 | bench workload, signoff --only bench |
-| Adaptation delay, cycles | at most 6 x TAPS | 30 | bench workload, signoff --only bench |
-| Standard cells | about 40,000 (sign-off bar 80,000 x 1.5) | 49,605 trial synthesis | runs/trial_synthesis.rst |
-| Starting utilization | 46% | 46.43% at the floorplan | make check-clocks on the floorplan of P2 |
-| Setup at ss, 1.60 V, 100 C with OCV | met on all clocks | clk_dsp -0.555 ns after placement (ideal clocks), -0.01 ns after the tree, -0.643 ns at global route; clk_afe +27.8, pclk +16.8 | runs P4, C5, G2 |
-| Hold at ss and ff | met | +0.05 ns at ff after global route, estimated | run G2 |
-| Insertion at port and pass-through flops | 3.0 to 3.5 ns | clk_dsp 4.2 to 4.6 ns, clk_afe 3.17 to 3.26, pclk 3.08 to 3.34 on the first clock-tree trial (placement parasitics) | make check-clocks |
-| Skew of unscheduled flops | mean plus or minus 0.3 ns | not yet measured | |
-| Scheduled groups | within 0.3 ns of plan, no sink above 4.0 ns | not yet measured | |
-| Hold buffers | under 8% of standard-cell area | 0.40% on the first clock-tree trial | make check-clocks |
-| Static IR drop | 3% per rail | not yet measured | |
-| DRC, LVS, antennas | clean | not yet run | |
+| Throughput, cycles per symbol | at most 12 (TAPS) | 10 | S3 bench |
+| Adaptation delay, cycles | at most 6 x TAPS | 30 | S3 bench |
+| Standard cells | about 40,000 (sign-off bar 80,000 x 1.5) | 93,869 after flow synthesis, 49,605 trial synthesis | S3 size, runs/trial_synthesis.rst |
+| Starting utilization | 46% | 46.44% at the floorplan, 49.25% routed | make check-clocks, S3 |
+| Setup at ss, 1.60 V, 100 C with OCV | met on all clocks | func +0.263 ns; shift -6.22 ns, scan_en into the pclk and clk_afe flops (a conflict in the plan, runs/signoff_first.rst) | S3 |
+| Hold at ss and ff | met | func +0.187 ns at ss and +0.014 ns at ff; shift +0.215 and +0.008 ns | S3 |
+| Insertion at port and pass-through flops | 3.0 to 3.5 ns | clk_dsp 3.808 to 4.078 ns (miss), clk_afe 2.883 to 3.032 (miss), pclk 3.18 to 3.39 | make check-clocks on R2, extracted |
+| Skew of unscheduled flops | mean plus or minus 0.3 ns | clk_dsp 97 of 5,201 flops outside (latest 5.226 ns against a mean of 4.019); clk_afe and pclk pass | make check-clocks on R2 |
+| Scheduled groups | within 0.3 ns of plan, no sink above 4.0 ns | lane_products +0.468 ns at ss and +0.168 at ff against +0.40 (pass); 2,801 sinks above 4.0 ns (miss) | make check-clocks on R2 |
+| SRAM clocked with its captures | within 0.3 ns | 0.186 to 0.289 ns at ss | make check-clocks on R2 |
+| Hold buffers | under 8% of standard-cell area | 0.15% | make check-clocks on R2 |
+| Static IR drop | 3% per rail | met on VDD and VSS | S3 |
+| DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | S3 |
+| Antennas | clean | 13 nets into SRAM inputs over the ratio | S3 |
+| Clock-pin slew at typical | at most 150 ps | 391 ps, 2,329 flops over | S3 |
+| Slew and capacitance | Liberty and SDC limits | 1,627 pins over 1 ns at ss (mostly antenna diodes), 2 over capacitance | S3 |
 
 ## Using it
 
@@ -49,6 +56,8 @@ as signed off.
 | `python3 -m model.make_cases` | Writes the bench cases in tests/cases from the reference model |
 | `python3 -m model.selftest` | Checks the model's number formats and convergence |
 | `make views synth floorplan place cts route gds` | The flow stage by stage, each redone when its inputs' content changes |
+| `make picture` | The layout picture runs/routed.png from the final database (OpenROAD's image, reduced by ImageMagick) |
+| `make handoff` | Hand-off views from the final database in build/handoff: GDS, LEF, netlists, SPEF, an SDC per mode and a Liberty model per corner |
 | `make signoff` | Everything from a clean checkout to GDS, then the sign-off command in both modes and the project's own checks |
 | `make check-clocks` | Insertion, skew, scheduled offsets, hold-buffer area and utilization (signoff/scripts) |
 | `make early`, `make check-floorplan` | Early sign-off and the floorplan check on the placed database |
@@ -70,20 +79,21 @@ as signed off.
 | Item | State |
 |---|---|
 | Specification, interface description, review table | Written |
-| Reference model and bench cases | Bit-exact with the RTL on ten bench runs |
-| RTL at full size | Complete, lint-clean at TAPS 10, 12 and 14 |
-| Sign-off lock, design, bench, coverage | Pass |
-| Mutants | Pass: 28 of 30 and 17 of 20 in control. The five survivors are explained in tb/README.rst |
-| Four-state check | Pass (tests/fourstate) |
-| Flow through placement | Done. clk_dsp WNS -0.555 ns at ss with ideal clocks (run P4) |
-| Scan chains, clock tree | In progress. The first trial misses the insertion window (clk_dsp at 4.2 to 4.6 ns) |
-| Routing, GDS | Open. Global route G2 has no overflow but misses setup by 0.64 ns, so detailed routing has not started (runs/README.rst) |
-| Full sign-off in both modes | Not run, so nothing in signoff/pending has been judged by a full run |
-| Scan shift simulation | Written (tests/scan_shift). Passes on the first clock-tree database, eight chains of 257 to 921 flops. Not yet run on a routed netlist |
-| Hand-off views (LEF, Liberty, SPEF) | Open |
-| RTL freeze and outline | Not declared |
+| Reference model and bench cases | Bit-exact with the RTL on eleven bench runs |
+| RTL at full size | Complete and frozen at TAPS = 10 (doc/specification.rst, Sizing) |
+| Sign-off lock, design, size, bench, coverage, mutants | Pass. Coverage 99.7% of lines and 98.6% of branches; mutants 28 of 30 and 17 of 20 in control, the five survivors explained in tb/README.rst |
+| Four-state check | Pass on the RTL (tests/fourstate) |
+| Flow through placement | Done. clk_dsp -0.14 ns at ss with ideal clocks before the tree (run P7) |
+| Scan chains | Eight chains, 257 to 921 flops. The scan shift simulation passes on the routed netlist (tests/scan_shift) |
+| Clock tree and skew schedule | Built, with gates at leaf depth. SRAM groups and the schedule pass at both corners. Insertion window, skew outliers, sinks above 4.0 ns and clock-pin slew are open (make check-clocks, signoff/pending) |
+| Routing, GDS | Done (run R2): no DRC, no overflow, 13 antenna nets open |
+| Full sign-off in both modes | Run three times (runs/signoff_first.rst). func setup and hold, shift hold, DRC, LVS, IR, crossings, equivalence, gate-level simulation and power pass; shift setup, antenna, electrical and clocks are open |
+| Hand-off views | make handoff writes GDS, LEF, netlists, SPEF, an SDC per mode and a Liberty model per corner |
+| Outline | Die 2305.98 x 1735.36 um (4,001,705 um2), core 2285.74 x 1713.60 um, from 46% and 4:3 on the frozen netlist |
+| Lock | The locked limits are written for TAPS = 12 (clk_afe 80 ns, goals of 12 and 72 cycles). They hold as upper bounds at TAPS = 10; the design runs clk_afe at 66.667 ns |
 
 CI runs `make test` (about 17 minutes on this machine): sign-off's lock, design, bench, coverage and
 mutants checks, then the flow through global placement with the flow, early and floorplan checks.
 
-Figures in this file come from commit e3525bb and the runs it names.
+Figures in this file come from the routed database of run R2, made from commit 9792da4 with the
+stream fix that follows it, and from its sign-off runs.
