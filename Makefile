@@ -191,8 +191,11 @@ signoff: gds
 	@status=0; \
 	$(SIGNOFF) run signoff/bodkin_xpic.toml -j $(THREADS) || status=1; \
 	tests/fourstate/run.sh || status=1; \
+	tests/scan_shift/run.sh $(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-clocks CLOCK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_ODB=$(RESULTS)/6_final.odb \
+		CLOCK_SPEF_SLOW=$(CURDIR)/build/signoff/bodkin_xpic/parasitics/ss_100C_1v60.spef \
+		CLOCK_SPEF_FAST=$(CURDIR)/build/signoff/bodkin_xpic/parasitics/ff_n40C_1v95.spef || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
 	exit $$status
 .PHONY: signoff

@@ -7,7 +7,15 @@ and shift mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with parasitics e
 sign-off and IR drop fed at the met5 strap ends on the west and east edges. S1 is the first run.
 S2 tried another form of the shift constraints, which was dropped. S3 is the committed
 configuration, with the feed points and the APB byte offset corrected from S1's lines. None of the
-runs passes. The lines below are the tool's own, grouped by class.
+runs passes. S3 ended with:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bodkin_xpic (not signed off): 25 passed; failed: slack; open: antenna, clocks,
+        electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+slack failed only in shift, whose row was added to signoff/pending after S3 started. runs/signoff.csv
+holds S3's figures (--record). The lines below are the tool's own, grouped by class.
 
 Setup and hold
 --------------
