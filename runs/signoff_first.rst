@@ -129,8 +129,8 @@ kit's black boxes, and density was not checked). In S1 the IR check could not ru
    error drop/VDD: power.sources: ['met5', 2326.14, 1697.28] lies on no wire of VDD
 
 The feed points in the configuration came from an earlier, wider outline. They were printed again
-by flow/power_sources.tcl from the floorplan, and the static drop of S2 and S3 met the limit on
-both rails.
+by flow/power_sources.tcl from the floorplan, and the static drop of S3 was 0.34% (6.06 mV) on
+the worst rail.
 
 Crossings and equivalence
 -------------------------

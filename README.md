@@ -18,8 +18,8 @@ The RTL is frozen.
 ## Targets
 
 Figures are from the run named in the last column (runs/README.rst). S3 is the sign-off run of
-the committed configuration on the routed database of R2. Figures that rest on the SRAM's typical-only Liberty, scaled by
-1.3 and 0.8, are estimates.
+the committed configuration on the routed database of R2. Figures that rest on the SRAM's
+typical-only Liberty, scaled by 1.3 and 0.8, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ the committed configuration on the routed database of R2. Figures that rest on t
 | Scheduled groups | within 0.3 ns of plan, no sink above 4.0 ns | lane_products +0.468 ns at ss and +0.168 at ff against +0.40 (pass); 2,801 sinks above 4.0 ns (miss) | make check-clocks on R2 |
 | SRAM clocked with its captures | within 0.3 ns | 0.186 to 0.289 ns at ss | make check-clocks on R2 |
 | Hold buffers | under 8% of standard-cell area | 0.15% | make check-clocks on R2 |
-| Static IR drop | 3% per rail | met on VDD and VSS | S3 |
+| Static IR drop | 3% per rail | 0.34% (6.06 mV), worst rail, at the workload's power | S3 |
 | DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | S3 |
 | Antennas | clean | 13 nets into SRAM inputs over the ratio | S3 |
 | Clock-pin slew at typical | at most 150 ps | 391 ps, 2,329 flops over | S3 |
@@ -88,7 +88,7 @@ as signed off.
 | Clock tree and skew schedule | Built, with gates at leaf depth. SRAM groups and the schedule pass at both corners. Insertion window, skew outliers, sinks above 4.0 ns and clock-pin slew are open (make check-clocks, signoff/pending) |
 | Routing, GDS | Done (run R2): no DRC, no overflow, 13 antenna nets open |
 | Full sign-off in both modes | Run three times (runs/signoff_first.rst). func setup and hold, shift hold, DRC, LVS, IR, crossings, equivalence, gate-level simulation and power pass; shift setup, antenna, electrical and clocks are open |
-| Hand-off views | make handoff writes GDS, LEF, netlists, SPEF, an SDC per mode and a Liberty model per corner |
+| Hand-off views | make handoff writes them from R2: GDS (122 MB), LEF (365 signal pins on met2 and met3, supplies on met5), netlists with and without supplies (110,457 cells), SPEF (one extraction corner, as the platform's rules have one), an SDC per mode that reads back unchanged, and a Liberty model per corner, each written in a session of its own (clk_dsp insertion 3.307 to 5.049 ns at ss) |
 | Outline | Die 2305.98 x 1735.36 um (4,001,705 um2), core 2285.74 x 1713.60 um, from 46% and 4:3 on the frozen netlist |
 | Lock | The locked limits are written for TAPS = 12 (clk_afe 80 ns, goals of 12 and 72 cycles). They hold as upper bounds at TAPS = 10; the design runs clk_afe at 66.667 ns |
 
