@@ -1,4 +1,4 @@
-# Hand-off helpers
+# Hand-off procedures
 
 namespace eval handoff {
     variable cell bodkin_xpic
