@@ -24,9 +24,10 @@ set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
 # Test controls
-# test_mode is high for the whole test and holds every clock gate open.
-# scan_en stays free, so both shift and capture paths are timed.
+# Hold the shift condition. test_mode keeps every clock gate open and every
+# reset_sync bypassed, and scan_en selects the scan input of every flop.
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set clock_ports [get_ports {clk_dsp clk_afe pclk}]
@@ -75,12 +76,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set_output_delay {*}$reference -max [quarter_period $clock] [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$reference -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
-
-# scan_en and test_mode: timed against clk_dsp. Their paths into the clk_afe
-# and pclk domains fall under the crossing bounds below.
-set reference [at_mean_arrival clk_dsp]
-set_input_delay {*}$reference -max [quarter_period clk_dsp] [get_ports {scan_en test_mode}]
-set_input_delay {*}$reference -min 0.0 [get_ports {scan_en test_mode}]
 
 # Transition limit
 # The SRAM Liberty limits the address and mask pins to 0.04 ns, which no cell

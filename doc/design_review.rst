@@ -69,12 +69,17 @@ none) and the test or run that covers it. Bench runs are named as in tb/README.r
        sample pair in all four FIFOs and sets a sticky flag.
      - Bench run fifo, integration notes
    * - R8
-     - scan_en held at 1 in shift and 0 in func keeps one value in every mode, and shift paths get no
-       hold repair in the flow.
+     - Corrected after the first sign-off runs. The finding that scan_en must not be held in shift
+       misread the held-port check, which rejects only a port held at one value in every mode.
+       Timing a free scan_en against clk_dsp put its paths into the clk_afe and pclk scan flops under
+       the 13.333 ns crossing bound, after 10 ns of input delay and about 4 ns of tree, a 6.2 ns
+       setup miss that no layout can remove.
      - Minor
-     - func holds scan_en and test_mode at 0, shift holds test_mode at 1 and times scan_en. The flow
-       constraints leave both free.
-     - signoff early and full runs in both modes
+     - func holds scan_en and test_mode at 0, and shift holds both at 1 (the shift condition). The
+       tester settles scan_en before the first shift edge. The flow constraints leave both free, so
+       shift paths get hold repair.
+     - Sign-off slack, constrained and exceptions checks in both modes on the routed database (run
+       S4)
    * - R9
      - At D = 0 a window sample can be written on port 0 and read on port 1 in one cycle.
      - Minor

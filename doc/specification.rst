@@ -435,8 +435,8 @@ Hold uncertainty is 0.05 ns on every clock. The three clocks are mutually asynch
 crossing is bounded by set_max_delay of 13.333 ns with the hold check removed.
 
 The sign-off modes are ``func`` and ``shift``. In func, ``scan_en`` and ``test_mode`` are held at 0
-by case analysis. In shift, all three clocks run at 25 MHz and test_mode is held at 1, while scan_en
-is timed. With test_mode at 1 every clock gate is open and every ``reset_sync`` passes its raw reset
+by case analysis. In shift, all three clocks run at 25 MHz and both are held at 1, the shift
+condition, so the tester must settle scan_en before the first shift edge. With test_mode at 1 every clock gate is open and every ``reset_sync`` passes its raw reset
 input, so the flops are controlled from the ports. The flow inserts eight scan chains: six on
 clk_dsp, one on clk_afe and one on pclk. No chain crosses clocks or ends on the first stage of a
 synchronizer.

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 80000                          # twice the estimate of 40,000 standard cells at TAPS = 12
+cells = 100000                         # twice the planned 50,000 standard cells at TAPS = 10, from trial synthesis
 
 [[corner]]
 name = "ss_100C_1v60"
@@ -22,7 +22,7 @@ ir_drop_pct = 3.0                      # static drop per rail
 [timing]
 max_delay_ns = 13.333                  # bound on any crossing or asynchronous input: one clk_dsp period
 
-# Functional clocks (TAPS = 12)
+# Functional clocks (TAPS = 10)
 [[timing.clock]]
 name = ["clk_dsp"]
 modes = ["func"]
@@ -32,7 +32,7 @@ uncertainty_ns = [0.05, 0.4]
 [[timing.clock]]
 name = ["clk_afe"]
 modes = ["func"]
-period_ns = 80.0
+period_ns = 66.667                     # 150 MHz / TAPS
 uncertainty_ns = [0.05, 1.6]
 
 [[timing.clock]]
@@ -124,9 +124,21 @@ sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
 # Throughput: one symbol pair every TAPS cycles
 [[goal]]
 figure = "bench_cycles_per_symbol"
-max = 12.0
+max = 10.0
 
 # Adaptation delay: at most 6 x TAPS cycles
 [[goal]]
 figure = "bench_adaptation_delay_cycles"
-max = 72.0
+max = 60.0
+
+# Outline fixed at RTL freeze: 46% starting utilization, 4:3
+[[goal]]
+figure = "die_area_um2"
+min = 3981700.0
+max = 4021700.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.32
+max = 1.345
