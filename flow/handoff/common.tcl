@@ -4,6 +4,8 @@ namespace eval handoff {
     variable cell bodkin_xpic
     variable sram sky130_sram_1kbyte_1rw1r_32x256_8
     variable stem $::env(HANDOFF)/bodkin_xpic
+    variable corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+    variable clocks {clk_dsp clk_afe pclk}
 }
 
 # Read the standard cells and the SRAM of one corner
@@ -20,6 +22,30 @@ proc handoff::read_corner {corner {scene ""}} {
     }
 }
 
+proc handoff::spef {corner} {
+    variable stem
+    return ${stem}_$corner.spef
+}
+
+# Read hand-off constraints without their driving cells
+# write_timing_model keeps the driving cell of a port and counts its delay into
+# every arc from that port. On a clock port it adds to the insertion delay, and
+# on a data input it lowers the hold requirement that the top level must meet.
+# OpenSTA can't remove a driving cell, so set_driving_cell is skipped while the
+# file is read, and every arc starts at the block's own pin.
+proc handoff::read_sdc_undriven {sdc} {
+    rename ::set_driving_cell ::handoff::set_driving_cell
+    proc ::set_driving_cell {args} {
+        incr ::handoff::undriven [llength [get_ports [lindex $args end]]]
+    }
+    set ::handoff::undriven 0
+    set status [catch {read_sdc $sdc} message]
+    rename ::set_driving_cell {}
+    rename ::handoff::set_driving_cell ::set_driving_cell
+    if {$status} { error $message }
+    puts "handoff: $::handoff::undriven input ports read without their driving cell"
+}
+
 # Print one line per written view: file, size and a few words on its content
 proc handoff::written {path detail} {
     set bytes [file size $path]
@@ -30,7 +56,7 @@ proc handoff::written {path detail} {
     } else {
         set size "$bytes B"
     }
-    puts [format "handoff: %-34s %9s  %s" [file tail $path] $size $detail]
+    puts [format "handoff: %-40s %9s  %s" [file tail $path] $size $detail]
 }
 
 proc handoff::read_text {path} {

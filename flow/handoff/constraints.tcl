@@ -6,13 +6,14 @@ set output $::env(SDC_OUTPUT)
 
 # Load every hand-off corner, so that each port budget refers to the register
 # nearest the mean clock arrival at all three
-set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
-define_corners {*}$corners
-foreach corner $corners {
+define_corners {*}$handoff::corners
+foreach corner $handoff::corners {
     handoff::read_corner $corner $corner
 }
 read_db $::env(HANDOFF_ODB)
-read_spef $handoff::stem.spef
+foreach corner $handoff::corners {
+    read_spef -corner $corner [handoff::spef $corner]
+}
 
 # Read the mode with the tree built
 # The mode's port budgets count from the mean clock arrival of this layout.

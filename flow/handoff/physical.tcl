@@ -1,4 +1,4 @@
-# Hand-off abstract, netlists and parasitics
+# Hand-off abstract and netlists
 
 source $::env(BODKIN_ROOT)/flow/handoff/common.tcl
 set stem $handoff::stem
@@ -56,42 +56,3 @@ write_verilog -remove_cells $physical $stem.v
 handoff::written $stem.v "[expr {$total - $removed}] instances, without $removed physical-only cells"
 write_verilog -include_pwr_gnd $stem.pwr.v
 handoff::written $stem.pwr.v "$total instances, VDD and VSS as top-level ports"
-
-# Extract the parasitics
-# The sky130hd OpenRCX rules hold a single process corner, so one SPEF serves
-# ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 alike.
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} { incr routed }
-}
-puts "handoff: $routed signal nets routed"
-file delete -force $stem.spef
-
-# Run OpenRCX in the hand-off folder, where it leaves a .totCap file that is
-# removed after the SPEF is written
-cd $::env(HANDOFF)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $stem.spef
-file delete -force $handoff::cell.totCap
-
-# Estimate the parasitics of an unrouted database
-# A database from before routing extracts to nothing. Its placement estimate
-# stands in, so that the views of an earlier stage can be made for a trial.
-if {![file exists $stem.spef] && $routed == 0} {
-    puts "handoff: no routed nets, so the SPEF holds placement estimates and is not for sign-off"
-    handoff::read_corner tt_025C_1v80
-    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-    estimate_parasitics -placement -spef_file $stem.spef
-}
-if {![file exists $stem.spef] || [file size $stem.spef] == 0} {
-    error "no SPEF written from $routed routed nets"
-}
-set channel [open $stem.spef r]
-set nets 0
-while {[gets $channel line] >= 0} {
-    if {[string match {\*D_NET *} $line]} { incr nets }
-}
-close $channel
-handoff::written $stem.spef "$nets nets, one corner for all three"
