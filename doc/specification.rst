@@ -436,8 +436,9 @@ crossing is bounded by set_max_delay of 13.333 ns with the hold check removed.
 
 The sign-off modes are ``func`` and ``shift``. In func, ``scan_en`` and ``test_mode`` are held at 0
 by case analysis. In shift, all three clocks run at 25 MHz and both are held at 1, the shift
-condition, so the tester must settle scan_en before the first shift edge. With test_mode at 1 every clock gate is open and every ``reset_sync`` passes its raw reset
-input, so the flops are controlled from the ports. The flow inserts eight scan chains: six on
+condition, so the tester must settle scan_en before the first shift edge. With test_mode at 1 every
+clock gate is open and every ``reset_sync`` passes its raw reset input, so the flops are controlled
+from the ports. The flow inserts eight scan chains: six on
 clk_dsp, one on clk_afe and one on pclk. No chain crosses clocks or ends on the first stage of a
 synchronizer.
 
@@ -525,13 +526,53 @@ its capture registers form one sink group. Scheduled groups take one planned off
 about 0.8 ns at the slow corner, and no sink is later than 4.0 ns. The lane accumulators get no
 offset.
 
-The tree is built in three steps. Before the tree, every clock gate that drives more than 24
-registers is split into clones, one for each tile of its registers, and the SRAM clock pins are
-taken off the clock net. The tree builder then builds each clock's tree without counting the
-gates' own subtrees. After the tree, each gate is moved up to the net that drives its leaf buffer,
-its subtree is replaced by one clock buffer beside its registers, and the SRAM clock pins join the
-leaf of their nearest capture register. A clkbuf_16 beside each clock port drives the trunk, early
-leaves are delayed towards the late tenth of the registers, and the scheduled groups get their
+The tree is the project's own (flow/clock_tree.tcl). A clkbuf_16 leaf drives each compact group of
+free registers (at most 0.1 pF and 40 registers, for the clock pin slew limit of 150 ps at the
+typical corner), and every clock gate is cloned until each clone drives one group of its registers
+directly (at most 45 fF and 16 registers). Above the leaves and gates the registers' box is cut into
+quarters a fixed number of times, three for clk_dsp, two for clk_afe and one for pclk, and each
+stage drives its four quarters from their centre. Every register of a clock is therefore the same
+number of stages from the port. A sky130 clkbuf_16 costs 0.35 to 0.8 ns a stage at the slow corner,
+mostly its own delay and the slew of its load, so the tree is kept to as few stages as reach the
+whole die: a binary tree needs two stages where a quarter stage needs one.
+
+The latency budget of clk_dsp at the slow corner, from the clock-tree stage with placement
+parasitics (run C8c in the runs record Clock tree built in quarters), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Distance and layers
+     - Cells
+     - Arrival after it
+   * - Port drive and trunk buffer
+     - at the east edge, centre band height
+     - clkbuf_4 (assumed driver), clkbuf_16
+     - 0.48 ns
+   * - Trunk to the root at the die's centre, root stage
+     - 1.15 mm west along the centre band on met3 and met4, then 0.57 mm and 0.43 mm to the
+       quarters
+     - clkbuf_16 driving four
+     - 1.33 ns
+   * - Second and third quarter stages
+     - 0.29 and 0.14 mm to each quarter's centre
+     - two clkbuf_16 stages
+     - 2.65 ns
+   * - Bottom stage
+     - about 14 leaves and gates within a quarter of about 290 by 215 um
+     - clkbuf_16
+     - 3.1 to 3.5 ns
+   * - Leaf buffer or clock gate
+     - registers within about 100 um, met1 and met2
+     - clkbuf_16 or sdlclkp_4
+     - 3.45 to 4.1 ns
+
+The late end of that range is the bottom stage of sparse quarters that reach across an SRAM (0.6 ns
+of slew), where the pass-through registers and u_delay0's captures sit. After the tree, each SRAM
+clock pin joins the capture leaf whose registers arrive nearest the median of its captures, early
+leaves are delayed towards the late tenth of the registers, the clk_afe and pclk roots are padded
+up to the clk_dsp window with delay cells beside the port, and the scheduled groups get their
 buffers on their leaf nets. The lane working copies have one ``clock_gate`` for each slot, so no
 register sits behind two gates.
 

@@ -1,11 +1,10 @@
 # Bodkin-XPIC back-end settings
 
-# Clock tree: scan and SRAM clocks before, padding and repair after
+# Clock tree: scan, clock gates and the tree itself before the stock builder,
+# which is told to skip every net of the tree; SRAM clocks, balancing,
+# padding and repair after
 export PRE_CTS_TCL = $(BODKIN_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(BODKIN_ROOT)/flow/cts.tcl
-# Gates are moved to leaf depth after the tree, so the builder is kept from
-# padding the free registers against the gates' subtrees.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_REPORT_METRICS = 1
 export CTS_SNAPSHOTS = 1
 

@@ -25,12 +25,46 @@ foreach entry $::sram_clock_pins {
     puts "Clock: $name/$pin on leaf net [$best getName]"
 }
 
-# Bring the gates to leaf depth
-source $::env(BODKIN_ROOT)/flow/gate_leaves.tcl
-
 # Time the ports from the built tree
 set ::clock_tree_built 1
 source $::env(BODKIN_SDC)
+estimate_parasitics -placement
+
+# Move each SRAM clock pin to the capture leaf whose registers arrive nearest
+# the median of all its captures, a micron of wire counting as 0.5 ps. The
+# nearest leaf alone put one pin of u_delay0 0.38 ns after the other.
+foreach entry $::sram_clock_pins {
+    lassign $entry name pin captures
+    set macro [$block findInst $name]
+    set iterm [$macro findITerm $pin]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaves {}
+    foreach capture $captures {
+        set net [[[$block findInst $capture] findITerm CLK] getNet]
+        dict lappend leaves [$net getName] [clock_report::pin_latency "$capture/CLK" clk_dsp slow]
+    }
+    set all [lsort -real [concat {*}[dict values $leaves]]]
+    set median [lindex $all [expr {[llength $all] / 2}]]
+    set best ""
+    dict for {net_name times} $leaves {
+        set net [$block findNet $net_name]
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [clock_report::microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set cost [expr {abs($mean - $median) + 0.0005 * $distance}]
+        if {$best eq "" || $cost < $lowest} {
+            set best $net
+            set lowest $cost
+        }
+    }
+    if {[$best getName] ne [[$iterm getNet] getName]} {
+        $iterm disconnect
+        $iterm connect $best
+        puts "Clock: $name/$pin moved to leaf net [$best getName]"
+    }
+}
 estimate_parasitics -placement
 
 # Delay the leaves that arrive early. The tree builder balances the branches

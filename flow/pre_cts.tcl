@@ -77,3 +77,10 @@ repair_design
 
 # Keep one site beside every tie cell, which otherwise breaks npc.2 against some neighbours
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Build the clock trees
+foreach clock {clk_dsp clk_afe pclk} {
+    clock_tree::build $clock
+}
+global_connect
+set_cts_config -skip_nets $clock_tree::skip_nets
