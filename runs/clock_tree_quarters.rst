@@ -106,3 +106,12 @@ The nearest leaf alone had put u_delay0's clk0 0.38 ns after its clk1. The late 
 bottom stage of sparse quarters that reach across an SRAM: clk_dsp_tree_0_0_1_0 at (508, 506)
 drives 14 loads, one of them a leaf in the south band at (728, 57), with 0.64 ns of slew and
 0.83 ns of delay, and the pass-through registers behind that leaf arrive at 3.84 ns.
+
+Skew schedule on the new tree (C10)
+-----------------------------------
+
+Run C10 repeated C9 with an empty schedule. Repair after the tree started from the same worst path,
+apb_prdata[8] at -0.974 ns, but with -4.0 ns of TNS against -1.6, and ended with
+u_lane_0_v.term_i[13] as the worst endpoint (+0.010 ns against +0.021 in C9). The product
+registers still gain from the offset. Their leaves arrive near 3.6 ns on the new tree, and +0.40 ns
+put 89 of them above the 4.0 ns ceiling in C9, so the plan is now +0.30 ns.
