@@ -120,6 +120,15 @@ namespace eval clock_tree {
         return $items
     }
 
+    # Connect the pins of {item x y cap} entries to a net
+    proc move_loads {items net} {
+        foreach item $items {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+
     # Drive each group from a new clock buffer at its centre, and return the
     # buffers' inputs as {iterm x y} entries
     proc drive_groups {groups prefix} {
@@ -139,11 +148,7 @@ namespace eval clock_tree {
             set net [odb::dbNet_create $block "${name}_net"]
             $net setSigType CLOCK
             [$driver findITerm X] connect $net
-            foreach item $group {
-                set iterm [lindex $item 0]
-                $iterm disconnect
-                $iterm connect $net
-            }
+            move_loads $group $net
             lappend skip_nets [$net getName]
             lappend inputs [list [$driver findITerm A] $x $y $input_cap]
             incr index
@@ -181,11 +186,7 @@ namespace eval clock_tree {
                 set net [odb::dbNet_create $block "[$output getName]_split_$index"]
                 $net setSigType CLOCK
                 [$clone findITerm GCLK] connect $net
-                foreach item $group {
-                    set iterm [lindex $item 0]
-                    $iterm disconnect
-                    $iterm connect $net
-                }
+                move_loads $group $net
             }
             lappend skip_nets [$net getName]
             lassign [centre $group] x y
@@ -227,7 +228,6 @@ namespace eval clock_tree {
 
     # Build the tree of the clock that enters at a port, below the port's net
     proc build {clock} {
-        variable limits
         variable skip_nets
         set block [ord::get_db_block]
         set root_net [[$block findBTerm $clock] getNet]
