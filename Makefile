@@ -130,10 +130,10 @@ test: check-sources ci-flow
 
 # Back end: scan chains and clock tree, routing, fill and GDS
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/backend.mk \
-	flow/pre_cts.tcl flow/scan_stitch.tcl flow/gate_split.tcl flow/clock_tree.tcl flow/cts.tcl flow/clock_report.tcl flow/skew_schedule.tcl flow/skew_schedule.csv \
+	flow/pre_cts.tcl flow/scan_stitch.tcl flow/gate_split.tcl flow/clock_tree.tcl flow/scan_ports.tcl flow/cts.tcl flow/clock_report.tcl flow/skew_schedule.tcl flow/skew_schedule.csv \
 	flow/bodkin_xpic.flow.sdc constraints/func.sdc
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/backend.mk \
-	flow/pre_global_route.tcl flow/post_global_route.tcl
+	flow/pre_global_route.tcl flow/post_global_route.tcl flow/sram_pins.tcl flow/geometry.tcl
 GDS_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/backend.mk
 
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
@@ -186,10 +186,11 @@ check-clocks:
 .PHONY: check-clocks
 
 # Full rebuild to GDS, the sign-off command in both modes, and the project's own checks.
-# Every step runs, and the target fails when any of them failed.
+# Every step runs, and the target fails when any of them failed. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv from this run.
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run signoff/bodkin_xpic.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/bodkin_xpic.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	tests/fourstate/run.sh || status=1; \
 	tests/scan_shift/run.sh $(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \

@@ -184,8 +184,10 @@ proc balance_sram_groups {corner} {
 # Pad each root with delay cells beside its port, up to the planned mean
 # insertion of the neighbours' trees. A coarse cell closes most of the gap and
 # a clock buffer trims the rest. A root already above the target keeps its
-# natural insertion.
-set target 3.15
+# natural insertion. The targets aim at 3.25 ns in the extracted layout: R3
+# padded both clocks to 3.19 ns here, and its port registers came out at a
+# mean of 3.09 ns on clk_afe and 3.57 ns on pclk after extraction.
+set targets {clk_dsp 3.25 clk_afe 3.35 pclk 2.87}
 set tolerance 0.1
 set coarse sky130_fd_sc_hd__clkdlybuf4s50_2
 set fine sky130_fd_sc_hd__clkbuf_2
@@ -210,6 +212,7 @@ foreach clock {clk_dsp clk_afe pclk} {
     if {$clock eq "clk_dsp"} { balance_sram_groups slow }
     set mean [clock_report::mean_latency $clock slow]
     puts [format "Clock: %s mean insertion %.3f ns at slow with the trunk buffer" $clock $mean]
+    set target [dict get $targets $clock]
     while {$target - $mean > $tolerance && [llength $pads] < 24} {
         set cell [expr {$target - $mean > 1.4 ? $coarse : $fine}]
         set name "${clock}_pad_[llength $pads]"

@@ -68,6 +68,9 @@ fanout_tree scan_en sky130_fd_sc_hd__buf_8 60.0
 # Connect the new buffers' supplies
 global_connect
 
+# Buffer every scan port beside its pin
+source $::env(BODKIN_ROOT)/flow/scan_ports.tcl
+
 # Buffer the scan inputs and outputs and what remains of scan enable. The
 # stage sets the platform's dont-use list only after this hook, and without it
 # repair picks probe cells whose pins lie on met5.

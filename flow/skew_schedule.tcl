@@ -51,8 +51,11 @@ namespace eval skew_schedule {
         return [expr {$total / $count}]
     }
 
-    # Delay each group's registers on every leaf net by buffers in front of
-    # them alone, one cell at a time, until the leaf reaches the planned offset
+    # Delay each group's registers on every leaf net, one cell at a time,
+    # until the leaf reaches the planned offset. A clkbuf_8 drives the
+    # registers, for the clock pin slew limit, and delay cells go in ahead of
+    # it; delay cells that drove the registers themselves gave 380 ps of
+    # clock pin slew at the typical corner.
     proc apply {path clock} {
         set rows [read_table $path]
         set scheduled {}
@@ -73,17 +76,27 @@ namespace eval skew_schedule {
                     if {[sta::sta_to_db_inst [$pin instance]] in $insts} { lappend pins $pin }
                 }
                 set net $leaf
+                set loads $pins
+                lassign [[lindex $insts 0] getLocation] x y
+                set units [[ord::get_db_tech] getDbUnitsPerMicron]
+                set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
                 for {set cells 0} {$cells < 6} {incr cells} {
                     set achieved [expr {[mean_of $pins $clock slow] - $base}]
                     if {$achieved >= $offset - 0.05} break
-                    set cell [expr {$offset - $achieved > 0.45 ? "sky130_fd_sc_hd__clkdlybuf4s25_2" : "sky130_fd_sc_hd__clkbuf_2"}]
-                    lassign [[lindex $insts 0] getLocation] x y
-                    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+                    if {$cells == 0} {
+                        set cell sky130_fd_sc_hd__clkbuf_8
+                    } else {
+                        set cell [expr {$offset - $achieved > 0.45 ? "sky130_fd_sc_hd__clkdlybuf4s25_2" : "sky130_fd_sc_hd__clkbuf_2"}]
+                    }
                     set name "${group}_skew_${index}_$cells"
-                    insert_buffer -net $net -load_pins $pins -buffer_cell $cell \
-                        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                    insert_buffer -net $net -load_pins $loads -buffer_cell $cell -location $location \
                         -buffer_name $name -net_name $name
-                    set net [[[[lindex $insts 0] findITerm CLK] getNet] getName]
+                    # Later cells go in ahead of the first
+                    if {$cells == 0} {
+                        set first [[[[[lindex $insts 0] findITerm CLK] getNet] getFirstOutput] getInst]
+                    }
+                    set net [[[$first findITerm A] getNet] getName]
+                    set loads [get_pins "[$first getName]/A"]
                 }
                 incr index
             }

@@ -1,10 +1,14 @@
 include = "signoff/bodkin_xpic.limits.toml"
 design = "design.json"
 
+# The flow's work folder, as the Makefile's FLOW_WORK
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/sky130hd/bodkin_xpic/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/bodkin_xpic/base/6_final.odb"
-gds = "build/flow/results/sky130hd/bodkin_xpic/base/6_final.gds"
+synth = "$work/results/sky130hd/bodkin_xpic/base/1_2_yosys.v"
+odb = "$work/results/sky130hd/bodkin_xpic/base/6_final.odb"
+gds = "$work/results/sky130hd/bodkin_xpic/base/6_final.gds"
 
 # SRAM: run-time views from scripts/sram_views.tcl (make views), the kit's GDS, the bench's model
 [[macro]]
