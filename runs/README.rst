@@ -197,6 +197,28 @@ count standard cells without taps and macros.
      - 100,565
      - 49%
      - route.rst, signoff_first.rst
+   * - C9
+     - beb603e, quarters tree on R2's placement
+     - Clock tree, repair
+     - 0.00
+     - 0.00
+     - +0.05 at ff
+     -
+     -
+     -
+     -
+     - clock_tree_quarters.rst
+   * - R3
+     - beb603e (C9), antenna margin at SRAM inputs only
+     - GDS, sign-off S5
+     - +0.326 extracted, -0.294 at global route
+     - 0.00
+     - +0.042 at ff
+     - 0
+     - 0
+     - 106,237 placed, taps and diodes included
+     - 49.04%
+     - clock_tree_quarters.rst
 
 From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
 use placement parasitics and rows G the global routes' estimates. C1 and C3 ran on earlier

@@ -115,3 +115,57 @@ apb_prdata[8] at -0.974 ns, but with -4.0 ns of TNS against -1.6, and ended with
 u_lane_0_v.term_i[13] as the worst endpoint (+0.010 ns against +0.021 in C9). The product
 registers still gain from the offset. Their leaves arrive near 3.6 ns on the new tree, and +0.40 ns
 put 89 of them above the 4.0 ns ceiling in C9, so the plan is now +0.30 ns.
+
+Routed (R3) and signed off (S5)
+-------------------------------
+
+R3 routed C9's database with the antenna margin at the SRAM inputs only. Global route took 4,856
+diodes (about 9,000 in R2) and ended at -0.294 ns with the routes' estimates; detailed routing left
+no violation after three antenna rounds. Sign-off run S5 on it (commit beb603e with the
+configuration's work folder set to R3) gave SIGNOFF FAIL with 26 checks passed, record failed
+(the figures moved from S3) and antenna, clocks and electrical open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S3 on R2
+     - S5 on R3
+   * - func setup WNS at ss, tt, ff (ns)
+     - +0.263, +4.185, +4.953
+     - +0.326, +4.469, +5.152
+   * - func hold WNS at ss, tt, ff (ns)
+     - +0.187, +0.080, +0.014
+     - +0.325, +0.137, +0.042
+   * - shift setup WNS at ss (ns)
+     - -6.220 (scan_en timed)
+     - +7.724 (scan_en held)
+   * - Antenna nets over the ratio
+     - 13
+     - 12, all at SRAM inputs
+   * - Slew misses at ss
+     - 1,627 pins
+     - 673 pins, worst scan_out[5] at 1.658 ns
+   * - Clock pin slew at tt
+     - 391 ps, 2,329 pins
+     - 380 ps, 303 pins, all lane_products behind their delay cells
+   * - IR drop, power
+     - 0.34%, 108.9 mW
+     - 0.33%, 107.3 mW
+
+make check-clocks with S5's parasitics (ss_100C_1v60):
+
+.. code-block:: text
+
+   clk_dsp unscheduled flops              5201    3.363    3.625    3.971
+   clk_dsp port registers                  262    3.451    3.641    3.867
+   clk_afe port registers                   80    3.022    3.094    3.178
+   pclk port registers                     132    3.443    3.568    3.735
+   scheduled lane_products                 320    3.907    4.095    4.256
+
+clk_dsp's unscheduled flops were inside 0.3 ns of their mean but for 25 (R2: 97). The port
+registers missed the window by 0.37 ns at the late end, the 290 sinks above 4.0 ns were all
+lane_products at +0.47 achieved on leaves near 3.75 ns, and extraction moved clk_afe 0.32 ns
+earlier and pclk 0.17 ns later than the placement estimate. The next commit pads clk_afe and pclk
+against these extracted figures, plans lane_products at +0.20 ns behind a clkbuf_8, and buffers
+every scan port.
