@@ -7,8 +7,8 @@ proc scan_port_is_buffer {inst} {
 
 # Give every scan port a buffer, so that the port meets no logic, and put an
 # output's buffer beside the pin, so that the long wire from the chain ends on
-# a buffer input rather than on the port. The caller runs repair_design on
-# those wires and legalises the buffers.
+# a buffer input rather than on the port. The caller connects the buffers'
+# supplies, runs repair_design on those wires and legalises the buffers.
 proc buffer_scan_ports {} {
     set cell sky130_fd_sc_hd__buf_4
     set reach 50.0
@@ -63,7 +63,6 @@ proc buffer_scan_ports {} {
         incr inserted
     }
     puts "Scan: $inserted port buffers inserted"
-    global_connect
 }
 
 buffer_scan_ports

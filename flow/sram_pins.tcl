@@ -59,7 +59,8 @@ namespace eval sram_pins {
     # control input, so that the long route ends on a standard-cell gate with
     # a known antenna area and only a short wire reaches the macro. Clock pins
     # get a diode there instead, because a buffer would delay the SRAM against
-    # its capture registers. The caller legalises the new cells.
+    # its capture registers. The caller connects the supplies of the new cells
+    # and legalises them.
     proc guard_inputs {} {
         variable buffer_cell
         variable diode_cell
@@ -99,7 +100,6 @@ namespace eval sram_pins {
             }
         }
         puts "SRAM inputs: $buffers buffers and $diodes diodes outside the halo, $kept tied or already guarded"
-        global_connect
     }
 
     # Gate areas of the macros' inputs as the LEF gives them

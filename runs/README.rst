@@ -198,7 +198,7 @@ count standard cells without taps and macros.
      - 49%
      - route.rst, signoff_first.rst
    * - C9
-     - beb603e, quarters tree on R2's placement
+     - beb603e tree with the +0.40 schedule of 21c440e, on R2's placement
      - Clock tree, repair
      - 0.00
      - 0.00
@@ -209,7 +209,7 @@ count standard cells without taps and macros.
      -
      - clock_tree_quarters.rst
    * - R3
-     - beb603e (C9), antenna margin at SRAM inputs only
+     - beb603e tree with the +0.40 schedule of 21c440e (C9), antenna margin at SRAM inputs only
      - GDS, sign-off S5
      - +0.326 extracted, -0.294 at global route
      - 0.00

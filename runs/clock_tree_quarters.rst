@@ -121,7 +121,7 @@ Routed (R3) and signed off (S5)
 
 R3 routed C9's database with the antenna margin at the SRAM inputs only. Global route took 4,856
 diodes (about 9,000 in R2) and ended at -0.294 ns with the routes' estimates; detailed routing left
-no violation after three antenna rounds. Sign-off run S5 on it (commit beb603e with the
+no violation after three antenna rounds. Sign-off run S5 on it (configuration of commit fef1d40 with the
 configuration's work folder set to R3) gave SIGNOFF FAIL with 26 checks passed, record failed
 (the figures moved from S3) and antenna, clocks and electrical open.
 

@@ -90,7 +90,6 @@ as signed off.
 | Full sign-off in both modes | Run three times (runs/signoff_first.rst). func setup and hold, shift hold, DRC, LVS, IR, crossings, equivalence, gate-level simulation and power pass; shift setup, antenna, electrical and clocks are open |
 | Hand-off views | make handoff writes them from R2: GDS (122 MB), LEF (365 signal pins on met2 and met3, supplies on met5), netlists with and without supplies (110,457 cells), SPEF (one extraction corner, as the platform's rules have one), an SDC per mode that reads back unchanged, and a Liberty model per corner, each written in a session of its own (clk_dsp insertion 3.307 to 5.049 ns at ss) |
 | Outline | Die 2305.98 x 1735.36 um (4,001,705 um2), core 2285.74 x 1713.60 um, from 46% and 4:3 on the frozen netlist |
-| Lock | The locked limits are written for TAPS = 12 (clk_afe 80 ns, goals of 12 and 72 cycles). They hold as upper bounds at TAPS = 10; the design runs clk_afe at 66.667 ns |
 
 CI runs `make test` (about 17 minutes on this machine): sign-off's lock, design, bench, coverage and
 mutants checks, then the flow through global placement with the flow, early and floorplan checks.
