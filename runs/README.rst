@@ -219,6 +219,17 @@ count standard cells without taps and macros.
      - 106,237 placed, taps and diodes included
      - 49.04%
      - clock_tree_quarters.rst
+   * - R4
+     - fef1d40, make signoff from a clean clone
+     - GDS, sign-off S6, project scripts
+     - +0.293 extracted
+     - 0.00
+     - +0.054 at ff
+     - 0
+     - 0
+     - 106,042 placed, taps and diodes included
+     - 49.05%
+     - release.rst
 
 From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
 use placement parasitics and rows G the global routes' estimates. C1 and C3 ran on earlier
