@@ -65,6 +65,38 @@ foreach entry $::sram_clock_pins {
         puts "Clock: $name/$pin moved to leaf net [$best getName]"
     }
 }
+
+# Drive each SRAM clock pin from a buffer of its own outside the halo in front
+# of the pin, fed from the same net as the chosen leaf driver. The wire from
+# the leaf to the macro's pin edge loaded the leaf, and its registers' clock
+# pins came out at 226 ps of slew at tt (release run R4). Beside the leaf, the
+# buffer left a long met4 wire on the macro's pin, over the antenna ratio. The
+# new buffer sits at the same level of the tree as the leaf.
+source $::env(BODKIN_ROOT)/flow/sram_pins.tcl
+set sram_clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach entry $::sram_clock_pins {
+    lassign $entry name pin captures
+    set iterm [[$block findInst $name] findITerm $pin]
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    if {[$leaf findITerm A] eq "NULL"} {
+        error "Clock: $name/$pin hangs on [$leaf getName], which is not a clock buffer"
+    }
+    set upper [[$leaf findITerm A] getNet]
+    set label "[string map {. _} $name]_${pin}_clkbuf"
+    set buffer [odb::dbInst_create $block $sram_clock_master $label]
+    set location [sram_pins::outside_halo $iterm [floorplan::microns [$sram_clock_master getWidth]] \
+        [floorplan::microns [$sram_clock_master getHeight]]]
+    $buffer setLocation {*}[lmap value $location {floorplan::dbu $value}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $upper
+    set net [odb::dbNet_create $block "${label}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    puts "Clock: $name/$pin driven by $label, fed beside [$leaf getName]"
+}
+global_connect
 estimate_parasitics -placement
 
 # Delay the leaves that arrive early. The tree builder balances the branches
@@ -247,6 +279,60 @@ clock_report::insertion
 # Repair setup and hold at both corners
 repair_timing_helper
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Size each SRAM clock buffer to bring the pin nearest the median of its
+# captures. Lightly loaded, a clkbuf_16 put u_delay3's clk0 0.33 ns ahead of
+# its latest capture. A clkbuf_2 ahead of the buffer adds a stage where
+# sizing alone leaves the pin more than 0.2 ns early. A cell swapped outside
+# the resizer drops the parasitics of its nets, so they are estimated again
+# after each swap, and the resizer's next command would stop with EST-0104:
+# this comes after the last repair.
+set sram_clock_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+proc size_sram_clock_buffer {buffer pin median sizes} {
+    set best ""
+    set tried {}
+    foreach size $sizes {
+        replace_cell [$buffer getName] $size
+        foreach net [get_nets -of_objects [get_cells [$buffer getName]]] { est::estimate_parasitic_net $net }
+        set error [expr {[clock_report::pin_latency $pin clk_dsp slow] - $median}]
+        lappend tried [format "%s %+.3f" [string map {sky130_fd_sc_hd__ {}} $size] $error]
+        if {$best eq "" || abs($error) < abs($best_error)} {
+            set best $size
+            set best_error $error
+        }
+    }
+    replace_cell [$buffer getName] $best
+    foreach net [get_nets -of_objects [get_cells [$buffer getName]]] { est::estimate_parasitic_net $net }
+    puts "Clock: $pin against the median of its captures, [join $tried {, }] ns"
+    return [list $best $best_error]
+}
+foreach entry $::sram_clock_pins {
+    lassign $entry name pin captures
+    set label "[string map {. _} $name]_${pin}_clkbuf"
+    set buffer [$block findInst $label]
+    set times [lsort -real [lmap capture $captures {clock_report::pin_latency "$capture/CLK" clk_dsp slow}]]
+    set median [lindex $times [expr {[llength $times] / 2}]]
+    lassign [size_sram_clock_buffer $buffer $name/$pin $median $sram_clock_sizes] size error
+    if {$error < -0.2} {
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] "${label}_delay"]
+        $delay setLocation {*}[$buffer getLocation]
+        $delay setPlacementStatus PLACED
+        [$delay findITerm A] connect [[$buffer findITerm A] getNet]
+        set net [odb::dbNet_create $block "${label}_delay_net"]
+        $net setSigType CLOCK
+        [$delay findITerm X] connect $net
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        global_connect
+        estimate_parasitics -placement
+        lassign [size_sram_clock_buffer $buffer $name/$pin $median $sram_clock_sizes] size error
+    }
+    puts [format "Clock: %s/%s on %s, %+.3f ns from the median of its captures" $name $pin $size $error]
+}
+
 detailed_placement
 check_placement -verbose
 global_connect

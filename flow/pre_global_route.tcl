@@ -25,3 +25,16 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # from global routes read about half a nanosecond pessimistic here, and a full
 # pass over every endpoint took over half an hour without moving the worst slack.
 set ::env(TNS_END_PERCENT) 5
+
+# Buffers at the SRAM pins, outside the halo. The long routes then end on
+# standard-cell gates, whose antenna area is exact, and the macros' outputs
+# drive short wires only. The repair that follows global routing times them.
+source $::env(BODKIN_ROOT)/flow/sram_pins.tcl
+sram_pins::guard_inputs
+sram_pins::guard_outputs 20.0
+global_connect
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose

@@ -4,6 +4,8 @@ source $::env(BODKIN_ROOT)/flow/geometry.tcl
 
 namespace eval sram_pins {
     variable buffer_cell sky130_fd_sc_hd__buf_2
+    variable output_cell sky130_fd_sc_hd__buf_4
+    variable tie_cell sky130_fd_sc_hd__conb_1
     variable diode_cell sky130_fd_sc_hd__diode_2
     # The SRAM LEF's antenna gate area is an estimate, so its inputs are
     # repaired as if the gate were this much smaller than written.
@@ -29,8 +31,8 @@ namespace eval sram_pins {
     proc tied {iterm} {
         set driver [[$iterm getNet] getFirstOutput]
         if {$driver eq "NULL"} { return 0 }
-        set ties [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
-        return [expr {[[[$driver getInst] getMaster] getName] in $ties}]
+        variable tie_cell
+        return [expr {[[[$driver getInst] getMaster] getName] eq $tie_cell}]
     }
 
     # Lower-left corner for a cell of the given size just outside the halo,
@@ -100,6 +102,44 @@ namespace eval sram_pins {
             }
         }
         puts "SRAM inputs: $buffers buffers and $diodes diodes outside the halo, $kept tied or already guarded"
+    }
+
+    # Put a buffer outside the halo behind every macro output whose farthest
+    # load lies more than the given distance from the pin, in microns. An
+    # output of the macro may drive 27.56 fF, and in the release run R4 the
+    # global routes of four such nets already read 30 to 70 fF. The caller
+    # connects the supplies and legalises.
+    proc guard_outputs {distance} {
+        variable output_cell
+        set master [[ord::get_db] findMaster $output_cell]
+        set width [floorplan::microns [$master getWidth]]
+        set height [floorplan::microns [$master getHeight]]
+        set buffers 0
+        set near 0
+        foreach inst [macros] {
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+                set pin [$iterm getBBox]
+                set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+                set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+                set far 0.0
+                foreach load [[$iterm getNet] getITerms] {
+                    if {$load eq $iterm} continue
+                    set box [$load getBBox]
+                    set far [expr {max($far, [floorplan::microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]])}]
+                }
+                if {$far <= $distance} {
+                    incr near
+                    continue
+                }
+                set pin_name [regsub -all {\[(\d+)\]} [[$iterm getMTerm] getName] {_\1}]
+                set name "[string map {. _} [$inst getName]]_${pin_name}_sram_guard"
+                insert_buffer -net [[$iterm getNet] getName] -buffer_cell $output_cell \
+                    -location [outside_halo $iterm $width $height] -buffer_name $name -net_name ${name}_net
+                incr buffers
+            }
+        }
+        puts "SRAM outputs: $buffers buffers outside the halo, $near with every load within $distance um"
     }
 
     # Gate areas of the macros' inputs as the LEF gives them

@@ -1,0 +1,105 @@
+SRAM pins: antennas, slew, capacitance and clock-pin slew
+==========================================================
+
+R4 left four classes open at the SRAMs and their nets (sign-off S6):
+
+- antenna: 8 nets into SRAM inputs over the ratio, worst u_delay3.u_sram.u_macro/csb0 at 16,629
+  against 11,320;
+- slew: 673 pins over 1 ns at ss_100C_1v60, worst u_lms_h.u_sram.u_macro/csb0 at 1.504 ns;
+- capacitance: 4 SRAM outputs, worst u_lms_h.u_sram.u_macro/dout1[21] at 50.85 fF against 27.56;
+- clock-pin slew: 225.6 ps at tt_025C_1v80 on 94 of 6,536 pins, worst
+  u_delay1.p0_rdata[9]$_DFF_P_/CLK.
+
+Cause
+-----
+
+The 673 slew pins lay on 84 nets. 30 of them reach an SRAM input and carried up to 66 diodes each
+(net24421: 68 pins, 66 of them diodes); most of the other 54 are long nets to standard cells with
+18 to 24 diodes each. 4,719 of R4's 5,637 diodes were already in place at global route, after the
+stage's last repair_design, so nothing repaired the load that they add. The long routes into the
+SRAM inputs carry the ratio of the macro's estimated gate area, and diodes alone did not bring them
+under it.
+
+The four capacitance pins were already over their limit in R4's global routes (70 fF on dout1[21]),
+although the loads lie within 100 um of the pins. The output of the macro drives 27.56 fF at most,
+so a long or detoured first segment is enough to break it.
+
+Every one of the 12 SRAM clock pins hung on a leaf buffer together with 4 to 11 capture registers.
+The wire from the leaf to the macro's pin edge loaded the leaf, and its registers are the 94 pins
+over 150 ps. The pins are counted per leaf in this table (R4's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pin
+     - Leaf
+     - Pins on the leaf net
+   * - u_delay1 clk0
+     - clk_dsp_leaf_197
+     - 11
+   * - u_delay0 clk1, u_delay2 clk0, u_delay3 clk0, u_lms_h clk0 and clk1, u_lms_v clk0
+     - one leaf each
+     - 12
+   * - u_delay1 clk1, u_delay2 clk1, u_delay3 clk1, u_lms_v clk1, u_delay0 clk0
+     - one leaf each
+     - 4 to 7
+
+Fix
+---
+
+- Before global routing, every SRAM data, address and control input gets a buf_2 outside the halo
+  in front of the pin, and every SRAM output whose farthest load lies more than 20 um away gets a
+  buf_4 there (flow/pre_global_route.tcl, sram_pins::guard_inputs and guard_outputs). The long
+  routes then end on standard-cell gates and the macro's pins see a short wire. Clock pins get a
+  diode there instead.
+- After the antenna repair of global routing, repair_design runs again with the diodes as loads,
+  with a slew margin of 10% and a capacitance margin of 20%, followed by an incremental route and one
+  more antenna round where the new buffers changed a route (flow/post_global_route.tcl). The same
+  repair also runs before the antenna repair, which ends the resizer's watch on the database so
+  that the diodes leave no stale parasitics behind (the repair after them otherwise stops with
+  EST-0104).
+- Each SRAM clock pin is driven by a clock buffer of its own, outside the halo in front of the
+  pin and fed from the same net as the leaf that the tree builder chose for it (flow/cts.tcl). Its
+  size (clkbuf_16, 8 or 4) brings the pin nearest the median of its captures at ss, and a clkbuf_2
+  ahead of it adds a stage where the pin would be more than 0.2 ns early.
+
+Runs
+----
+
+G3 and G4 ran from R4's placement (3_place.odb of commit fef1d40) to global routing with 8 threads;
+R5 is the release run from a clean clone (runs/release.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Diodes at global route
+     - Antenna nets at global route
+     - Setup WNS at global route (ns)
+   * - R4
+     - none
+     - 4,719
+     - 10
+     - -0.277
+   * - G3
+     - SRAM pin buffers, repair after the diodes, SRAM clock buffer beside the leaf, unsized
+     - 4,335
+     - 1 (u_delay2 clk0, met4 side area 18,140 against 17,435)
+     - -0.296
+   * - G4
+     - as G3, SRAM clock buffer at the pin and sized
+     - 4,181
+     - 0
+     - -0.260
+
+In G3, 248 inputs got a buffer, 12 clock pins a diode and 82 inputs were tied or left alone, and 167
+of 384 outputs got a buffer. The repair after the diodes found 43 slew and one capacitance
+violation and mended them with 9 buffers and 42 resized cells; `report_check_types -violators`
+then listed none. The one antenna net left in G3 was the long met4 wire from a clock buffer beside
+the leaf to the SRAM's clock pin, which G4 moves to the pin.
+
+At the clock-tree stage of G4 (placement parasitics), the SRAM clock pins came within 0.034 ns of
+their captures' median, one pin taking the extra stage (u_delay3 clk0, 0.233 ns early on a
+clkbuf_4). The SRAM groups spread 0.042 to 0.200 ns at ss (R4's tree: 0.083 to 0.248) and 0.021 to
+0.095 ns at ff.
