@@ -570,8 +570,11 @@ parasitics (run C8c in the runs record Clock tree built in quarters), is:
 
 The late end of that range is the bottom stage of sparse quarters that reach across an SRAM (0.6 ns
 of slew), where the pass-through registers and u_delay0's captures sit. After the tree, each SRAM
-clock pin joins the capture leaf whose registers arrive nearest the median of its captures, early
-leaves are delayed towards the late tenth of the registers, the clk_afe and pclk roots are padded
+clock pin gets a clock buffer of its own outside the halo in front of the pin, fed from the same
+net as the capture leaf whose registers arrive nearest the median of its captures. The buffer is
+sized (clkbuf_16, 8 or 4, with a clkbuf_2 ahead where the pin would be more than 0.2 ns early) to
+bring the pin to that median, and the leaf keeps only its registers, so its clock pin slew stays
+within the limit. Early leaves are delayed towards the late tenth of the registers, the clk_afe and pclk roots are padded
 up to the clk_dsp window with delay cells beside the port, and the scheduled groups get their
 buffers on their leaf nets. The lane working copies have one ``clock_gate`` for each slot, so no
 register sits behind two gates.

@@ -103,3 +103,41 @@ At the clock-tree stage of G4 (placement parasitics), the SRAM clock pins came w
 their captures' median, one pin taking the extra stage (u_delay3 clk0, 0.233 ns early on a
 clkbuf_4). The SRAM groups spread 0.042 to 0.200 ns at ss (R4's tree: 0.083 to 0.248) and 0.021 to
 0.095 ns at ff.
+
+Detailed routing of G3 (D1)
+---------------------------
+
+G3 was taken on through detailed routing, fill and stream with 6 threads (D1, 64 minutes of
+detailed routing), and sign-off's antenna, electrical and clocks checks were run on it alone with
+`signoff run --only antenna,electrical,clocks -D work=build/t5`. The router's antenna repair found
+85 nets after the first pass, inserted 156 and then 18 diodes, and ended with none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R4 (S6)
+     - D1
+   * - Antenna nets
+     - 8
+     - 0
+   * - Slew over 1 ns at ss
+     - 673 pins
+     - 77 pins, worst txf_out_data[52] at 1.154 ns
+   * - Capacitance
+     - 4 SRAM outputs
+     - none
+   * - Clock-pin slew at tt
+     - 225.6 ps, 94 pins
+     - 177.25 ps, 63 pins, worst u_tracker3.energy[16]
+
+The 77 slew pins lie on a dozen nets. Four carry the router's late diodes, which no repair
+followed: the input port nets txf_in_data[26] (21 diodes on one load) and txf_in_data[28] (3), and
+net26333 (16) and net26346 (13). Output ports txf_out_data[14], [17], [28] and [52] are driven over
+long wires, and five logic nets lie just over the limit.
+
+The clock-pin slew misses are no longer at the SRAMs. Two pins hang on clk_dsp_leaf_12, a leaf with
+two registers (177 ps), and the other 61 hang on clones of the lane clock gates
+(sdlclkp_4, at most 16 registers and 45 fF by placement estimate), at 151 to 160 ps. A lower load
+limit for the clones would be the next step. It changes the tree, so it was not tried in this
+release.
