@@ -7,11 +7,11 @@ asynchronous clocks and three resets, and join its supplies at the ends of its m
 the block does at its ports and registers is given in the interface description, and how it works
 in the specification. These notes give what the block needs from the chip and what it gives.
 
-Figures name the run that made them. R2 is the routed and streamed layout and S3 the sign-off run
-on it (see the document Runs and its record First sign-off runs in both modes). "make handoff on
-R2" means the hand-off views built from the database of R2 with the parasitics that S3 extracted.
-The block is not signed off yet, and the open items are listed on the repository's front page
-(section Closed and open).
+Figures name the run that made them. R5 is the routed and streamed layout of release 1.0 and S8
+the sign-off run on it (see the document Runs and its record Release run R5 and sign-off S8).
+"make handoff on R5" means the hand-off views built from the database of R5 with the parasitics
+that S8 extracted. The block is not signed off, and the open items are listed on the repository's
+front page (section Closed and open).
 
 Clocks
 ------
@@ -66,65 +66,65 @@ SRAM clock pin of the clock, which the timing models carry as their clock tree p
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R2)
-     - All sinks from the pin (make handoff on R2)
-     - Port registers with the driver (make check-clocks on R2)
+     - Port registers from the pin (make handoff on R5)
+     - All sinks from the pin (make handoff on R5)
+     - Port registers with the driver (make check-clocks on R5)
    * - ss_100C_1v60
-     - 3.716 to 3.986 ns
-     - 3.621 to 5.134 ns
-     - 3.808 to 4.078 ns
+     - 3.455 to 3.951 ns
+     - 3.345 to 4.014 ns
+     - 3.546 to 4.042 ns
    * - tt_025C_1v80
-     - 2.098 to 2.255 ns
-     - 2.052 to 2.865 ns
+     - 1.952 to 2.258 ns
+     - 1.864 to 2.264 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.375 to 1.475 ns
-     - 1.356 to 1.884 ns
-     - not recorded
+     - 1.265 to 1.464 ns
+     - 1.212 to 1.472 ns
+     - 1.297 to 1.496 ns
 
 .. list-table:: clk_afe
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R2)
-     - All sinks from the pin (make handoff on R2)
-     - Port registers with the driver (make check-clocks on R2)
+     - Port registers from the pin (make handoff on R5)
+     - All sinks from the pin (make handoff on R5)
+     - Port registers with the driver (make check-clocks on R5)
    * - ss_100C_1v60
-     - 2.833 to 2.982 ns
-     - 2.833 to 3.177 ns
-     - 2.883 to 3.032 ns
+     - 3.165 to 3.321 ns
+     - 3.165 to 3.417 ns
+     - 3.215 to 3.371 ns
    * - tt_025C_1v80
-     - 1.574 to 1.663 ns
-     - 1.574 to 1.762 ns
+     - 1.764 to 1.850 ns
+     - 1.745 to 1.876 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.057 to 1.117 ns
-     - 1.057 to 1.186 ns
-     - not recorded
+     - 1.183 to 1.242 ns
+     - 1.162 to 1.250 ns
+     - 1.200 to 1.259 ns
 
 .. list-table:: pclk
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R2)
-     - All sinks from the pin (make handoff on R2)
-     - Port registers with the driver (make check-clocks on R2)
+     - Port registers from the pin (make handoff on R5)
+     - All sinks from the pin (make handoff on R5)
+     - Port registers with the driver (make check-clocks on R5)
    * - ss_100C_1v60
-     - 3.159 to 3.334 ns
-     - 3.152 to 3.421 ns
-     - 3.18 to 3.39 ns
+     - 3.023 to 3.365 ns
+     - 3.023 to 3.365 ns
+     - 3.072 to 3.414 ns
    * - tt_025C_1v80
-     - 1.750 to 1.840 ns
-     - 1.745 to 1.891 ns
+     - 1.696 to 1.864 ns
+     - 1.689 to 1.864 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.138 to 1.201 ns
-     - 1.138 to 1.232 ns
-     - not recorded
+     - 1.099 to 1.205 ns
+     - 1.094 to 1.205 ns
+     - 1.116 to 1.221 ns
 
-In R2 the clk_dsp port registers lie above the window and the earliest clk_afe port registers
-below it. pclk is inside. The make handoff figures come from 262 clk_dsp, 80 clk_afe and 132 pclk
-port registers.
+In R5 the clk_dsp port registers reach above the window, while clk_afe and pclk lie inside it.
+The make handoff figures come from 262 clk_dsp, 80 clk_afe and 132 pclk port registers, and the
+clock tree paths from 5,533 clk_dsp, 758 clk_afe and 257 pclk sinks.
 
 Ports
 -----
@@ -137,7 +137,7 @@ output delay is the part left to your logic after the pin. Every input is timed 
 loaded with 20 fF. Drive the pins at least that strongly and load the outputs no more, or time the
 boundary with the timing models.
 
-Pin positions are read from the hand-off abstract (make handoff on R2). The position runs along the
+Pin positions are read from the hand-off abstract (make handoff on R5). The position runs along the
 edge from the block's origin at its lower left corner: upwards on the west and east edges and
 eastwards on the north and south edges. The pins reach 0.8 um into the block on met3 and
 0.485 um on met2.
@@ -317,7 +317,7 @@ The flow inserts eight scan chains, stitched after placement. No chain crosses c
      - pclk
      - 257
 
-The lengths are those of the routed database of R2 (its chain list, 6,536 flops in all). The scan
+The lengths are those of the routed database of R5 (its chain list, 6,536 flops in all). The scan
 shift simulation, which holds test_mode and scan_en at 1, passes on that database (front page,
 section Closed and open).
 
@@ -357,23 +357,23 @@ estimates. The activity comes from a simulation without cell delays, so glitch p
      - Value
      - Run
    * - Total power
-     - 108.9 mW
-     - S3
+     - 108.6 mW
+     - S8
    * - SRAMs
-     - 41.5 mW
-     - S3
+     - 41.4 mW
+     - S8
    * - Clock network
-     - 17.9 mW
-     - S3
+     - 17.2 mW
+     - S8
    * - Leakage
      - 0.06 mW
-     - S3
+     - S8
    * - Static IR drop, VDD
-     - 0.336% (6.05 mV), at clkbuf_leaf_217_clk_dsp
-     - S3
+     - 0.338% (6.08 mV), at clk_dsp_tree_0
+     - S8
    * - Static IR drop, VSS
-     - 0.337% (6.06 mV), at ``u_lane_0_v.term_i[6]$_DFF_PN0_``
-     - S3
+     - 0.333% (6.00 mV), at clk_dsp_tree_0
+     - S8
 
 The drop was computed with ideal supplies at both ends of every met5 strap: 62 points for VDD and 64
 for VSS, at x = 1.00 um on the west edge and x = 2304.98 um on the east edge. The straps are 3.2 um
@@ -388,31 +388,31 @@ SRAM timing estimates
 
 The SRAM Liberty is typical only. The flow and sign-off use copies scaled by 1.3 at ss_100C_1v60
 and by 0.8 at ff_n40C_1v95, so every figure that rests on the macro's timing is an estimate. The
-worst slacks of S3 in func on paths that start or end at a macro are:
+worst slacks of S8 in func on paths that start or end at a macro are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Path (S3, func)
+   * - Path (S8, func)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - SRAM read data to capture register, setup
-     - +3.305 ns
-     - +4.600 ns
-     - +5.101 ns
+     - +3.462 ns
+     - +4.665 ns
+     - +5.144 ns
    * - SRAM read data to capture register, hold
-     - +6.666 ns
-     - +6.721 ns
-     - +6.763 ns
+     - +6.482 ns
+     - +6.612 ns
+     - +6.680 ns
    * - Into SRAM inputs, setup
-     - +0.586 ns
-     - +6.360 ns
-     - +8.821 ns
+     - +0.524 ns
+     - +6.297 ns
+     - +8.764 ns
    * - Into SRAM inputs, hold
-     - +0.950 ns
-     - +0.436 ns
-     - +0.251 ns
+     - +1.185 ns
+     - +0.530 ns
+     - +0.329 ns
    * - Minimum period at the SRAM clock
      - +11.005 ns
      - +11.542 ns
@@ -420,8 +420,10 @@ worst slacks of S3 in func on paths that start or end at a macro are:
 
 The macro's read data is held only briefly after the next rising edge, and its Liberty has no arc
 for that, so timing analysis cannot see the hazard. Each capture register therefore sits against
-the macro's data pins and is clocked within 0.3 ns of the macro. In R2 the SRAM groups span 0.186
-to 0.289 ns at ss_100C_1v60 (make check-clocks on R2). The SRAM clock pins count among the sinks
+the macro's data pins and is clocked within 0.3 ns of the macro, whose clock pins have a clock
+buffer each. In R5 the SRAM groups span 0.056 to 0.250 ns at ss_100C_1v60 for five macros and
+0.373 ns for u_delay0, which misses the limit, and 0.022 to 0.166 ns at ff_n40C_1v95 (make
+check-clocks on R5). The SRAM clock pins count among the sinks
 of the timing models' clock tree paths.
 
 Timing models
@@ -453,18 +455,18 @@ sign-off's parasitics are missing or older than the database. You rebuild everyt
    make handoff    # the views, each checked as below
 
 ``HANDOFF`` selects another folder, ``HANDOFF_PARASITICS`` another folder of sign-off's parasitics
-and ``HANDOFF_THREADS`` the threads of each OpenROAD session (4 by default). On R2 the whole target
-took about 8 minutes with 4 threads.
+and ``HANDOFF_THREADS`` the threads of each OpenROAD session (4 by default). On R5 the whole target
+took about 10 minutes with 8 threads.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Size (R2)
+     - Size (R5)
      - Content
      - Checked by make handoff
    * - ``bodkin_xpic.gds``
-     - 122,395,786 bytes
+     - 122,352,986 bytes
      - Stream of the block with the kit's SRAM layout merged
      - Copied unchanged from the flow's stream, which sign-off's DRC and LVS read
    * - ``bodkin_xpic.lef``
@@ -472,20 +474,20 @@ took about 8 minutes with 4 threads.
      - Abstract: 365 signal pins on met2 and met3, VDD and VSS on met5, every layer blocked
      - Read with the platform's LEF, its pins compared with both netlists by name and direction
    * - ``bodkin_xpic.v``
-     - 11.9 MB
-     - Netlist without supplies or physical-only cells, 110,457 instances
+     - 11.8 MB
+     - Netlist without supplies or physical-only cells, 105,450 instances
      - Read and linked, its 365 ports compared with the abstract
    * - ``bodkin_xpic.pwr.v``
-     - 48.3 MB
-     - Netlist with VDD and VSS and every cell, 426,778 instances
+     - 48.0 MB
+     - Netlist with VDD and VSS and every cell, 422,862 instances
      - Read and linked, its 367 ports compared with the abstract
    * - ``bodkin_xpic_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``, ``_ff_n40C_1v95.spef``
-     - 103.4 to 105.0 MB
+     - 103.1 to 104.7 MB
      - Sign-off's extraction of each corner: maximum RC, nominal and minimum RC
-     - Read into the database: one net for each of the 100,484 routed nets, no unknown name, and
-       total capacitance falling from slow to fast (660.0, 607.2 and 541.5 pF)
+     - Read into the database: one net for each of the 101,506 routed nets, no unknown name, and
+       total capacitance falling from slow to fast (668.3, 614.6 and 548.0 pF)
    * - ``bodkin_xpic.func.sdc``, ``bodkin_xpic.shift.sdc``
-     - 142.6 and 152.2 kB
+     - 144.6 and 154.4 kB
      - Constraints of each mode, with the budgets resolved to reference registers
      - Read in a fresh session on the netlist: every query matches, and the file writes back
        unchanged
@@ -504,7 +506,7 @@ a model checked against another corner's parasitics, and missing or older sign-o
 What was not checked
 --------------------
 
-- Metal density. S3's DRC ran without it.
+- Metal density. S8's DRC ran without it.
 - The SRAM's internals. LVS treats the macros as the kit's black boxes, and their timing is the
   typical Liberty, scaled.
 - The stream against the abstract. The LEF is written from the database and is not compared with
@@ -515,7 +517,7 @@ What was not checked
   that they read back unchanged, and sign-off judges the source constraints.
 - Capture timing (test_mode at 1, scan_en at 0) and the settling of scan_en and test_mode. The
   40 ns allowance above is a requirement, not a measured figure.
-- The open items of S3 and R2 (front page, section Closed and open): 13 antenna nets into SRAM
-  inputs, clock-pin slew at tt_025C_1v80, slew and capacitance at ss_100C_1v60, the insertion
-  window of clk_dsp and clk_afe, 97 clk_dsp flops outside the skew window and 2,801 sinks above
-  4.0 ns.
+- The open items of S8 and R5 (front page, section Closed and open): slew at 115 pins at
+  ss_100C_1v60, clock-pin slew at 50 pins at tt_025C_1v80, the insertion window of clk_dsp, 46
+  clk_dsp flops outside the skew window, 143 sinks above 4.0 ns and the u_delay0 SRAM group at
+  ss_100C_1v60.

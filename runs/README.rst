@@ -229,6 +229,61 @@ count standard cells without taps and macros.
      - 0
      - 106,042 placed, taps and diodes included
      - 49.05%
+     - release_r4.rst
+   * - G3
+     - R4's placement, SRAM pin buffers, repair after the diodes, SRAM clock buffers beside the leaves
+     - Global route
+     - -0.296
+     - -67.1
+     - +0.052 at ff
+     - 0
+     -
+     - not counted
+     -
+     - sram_pins.rst
+   * - D1
+     - G3 taken on to GDS, sign-off's antenna, electrical and clocks checks only
+     - GDS
+     -
+     -
+     -
+     - 0
+     - 0 by the router
+     - not counted
+     -
+     - sram_pins.rst
+   * - E1
+     - ECO round on D1 (trial script, not in make)
+     - Detailed route again
+     - -0.243 by the script's own extraction
+     -
+     - +0.055 at ff
+     - 0
+     - 0 by the router
+     - not counted
+     -
+     - sram_pins.rst
+   * - G4
+     - as G3, SRAM clock buffers at the pins and sized
+     - Global route
+     - -0.260
+     - -58.7
+     - +0.052 at ff
+     - 0
+     -
+     - not counted
+     -
+     - sram_pins.rst
+   * - R5
+     - 610fe96 (as G4), make signoff from a clean clone
+     - GDS, sign-off S7 and S8, project scripts
+     - +0.332 extracted
+     - 0.00
+     - +0.042 at ff
+     - 0
+     - 0
+     - 105,444 placed, taps and diodes included
+     - 49.09%
      - release.rst
 
 From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
@@ -243,4 +298,4 @@ scaled by 1.3 for the slow corner.
 
 Rows R use extracted parasitics from sign-off once routed. Other records: trial_synthesis.rst
 (the choice of TAPS), signoff_first.rst (the first sign-off runs). routed.png is written by make
-picture from the final database of R2, and signoff.csv by signoff run --record.
+picture from the final database of R5, and signoff.csv by signoff run --record.

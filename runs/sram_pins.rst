@@ -141,3 +141,71 @@ two registers (177 ps), and the other 61 hang on clones of the lane clock gates
 (sdlclkp_4, at most 16 registers and 45 fF by placement estimate), at 151 to 160 ps. A lower load
 limit for the clones would be the next step. It changes the tree, so it was not tried in this
 release.
+
+ECO round on D1 (E1)
+--------------------
+
+A script for an ECO round on the routed database was tried on a copy of D1, with 6 threads and
+outside make (it is not part of the repository). It extracts with the platform's rules, runs
+repair_design and hold repair, locks every unchanged cell around detailed placement, takes the
+wires off every net whose pins changed or moved, and routes again with up to three antenna rounds.
+Its own extraction counts fewer slew violators than sign-off does, so its figures compare only with
+each other:
+
+.. code-block:: text
+
+   ECO before: 29 slew and 0 capacitance violators
+   ECO before: setup WNS -0.267 ns at slow, hold WNS 0.017 ns at fast
+   ECO: 11 cells new, resized or moved, 29 of 33 touched nets unrouted
+   ECO: detailed routing stopped (DRT-1010), routing every signal net again
+   ECO: antenna round 1, 34 nets over the ratio
+   ECO: antenna round 2, 1 nets over the ratio
+   ECO: antenna round 3, 0 nets over the ratio
+   ECO after: 4 slew and 0 capacitance violators
+   ECO after: setup WNS -0.243 ns at slow, hold WNS 0.055 ns at fast
+
+The repair itself is small, but the router stops on wires that it reads back from the routed
+database (DRT-1010, non-orthogonal segments of about a micron on nets that the ECO never touched,
+clock nets among them), and the script then routes every signal net again from the guides. The
+round took 69 minutes, and sign-off was not run on its result. The round is therefore not in make
+and not in the release. Making the router accept its own wires is the open step.
+
+Release run R5
+--------------
+
+R5 (runs/release.rst) repeats G4 exactly up to global routing and goes on to sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R4 (S6)
+     - R5 (S7)
+   * - Antenna nets
+     - 8
+     - 0
+   * - Slew over 1 ns at ss
+     - 673 pins
+     - 115 pins, worst txf_out_data[52] at 1.208 ns
+   * - Capacitance
+     - 4 SRAM outputs
+     - none
+   * - Clock-pin slew at tt
+     - 225.6 ps, 94 pins
+     - 161.6 ps, 50 pins, worst u_lane_0_v.coef[180]
+   * - clk_dsp mean insertion at ss (make check-clocks)
+     - 3.589 ns
+     - 3.707 ns
+   * - Sinks above 4.0 ns
+     - 2
+     - 143
+   * - SRAM groups at ss
+     - 0.138 to 0.279 ns
+     - 0.056 to 0.373 ns (u_delay0 over 0.3)
+
+The SRAM clock buffers cost the tree about 0.12 ns at ss once extracted, because each leaf net that
+feeds one now carries a branch to the macro's pin edge. That moved 141 more sinks over 4.0 ns and
+left one of u_delay0's clock pins at 3.628 ns, 0.37 ns ahead of its latest capture. Placing the buffer beside the leaf (G3)
+left the tree as it was but put a long wire on the macro's pin (one antenna net at global route,
+none after the router's repair in D1). The next attempt is to size the buffer against the
+extracted arrivals of R5 or to keep it beside the leaf with a diode at the pin.
