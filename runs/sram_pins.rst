@@ -145,8 +145,8 @@ release.
 ECO round on D1 (E1)
 --------------------
 
-A script for an ECO round on the routed database was tried on a copy of D1, with 6 threads and
-outside make (it is not part of the repository). It extracts with the platform's rules, runs
+A script for an ECO round on the routed database (flow/eco.tcl, with its make rules in
+flow/eco.mk, which the Makefile does not include) was tried on a copy of D1 with 6 threads. It extracts with the platform's rules, runs
 repair_design and hold repair, locks every unchanged cell around detailed placement, takes the
 wires off every net whose pins changed or moved, and routes again with up to three antenna rounds.
 Its own extraction counts fewer slew violators than sign-off does, so its figures compare only with
