@@ -10,12 +10,18 @@
 namespace eval clock_tree {
     # Largest load (pF) and number of registers of a leaf buffer and of a clock
     # gate, both held to the clock pin slew limit at the typical corner. The
-    # gate's output is weaker.
+    # gate's output is weaker: at 45 fF and 16 registers, its clones' clock
+    # pins reached 161.6 ps at tt after extraction (release run R5), 145 ps
+    # with placement parasitics; at 36 fF and 12, 130 ps with placement
+    # parasitics.
     variable leaf_limit {0.100 40}
-    variable gate_limit {0.045 16}
-    # Leaves and gates for each quarter at the bottom. Sixteen took one stage
-    # fewer than eight, which gained more than the heavier bottom stage lost.
-    variable branch_loads 16
+    variable gate_limit {0.036 12}
+    # Leaves and gates for each quarter at the bottom, at most. Sixteen took
+    # one stage fewer than eight, which gained more than the heavier bottom
+    # stage lost. Twenty keeps three stages of quarters for the clones of the
+    # lighter gate limit, where sixteen took a fourth and put the clk_dsp
+    # mean 0.09 ns later at the tree stage.
+    variable branch_loads 20
     variable buffer sky130_fd_sc_hd__clkbuf_16
     # Wire capacitance of the clock layers (pF/um)
     variable wire_cap 0.0002
@@ -226,8 +232,9 @@ namespace eval clock_tree {
         return [drive_groups [list $children] $prefix]
     }
 
-    # Build the tree of the clock that enters at a port, below the port's net
-    proc build {clock} {
+    # Build the tree of the clock that enters at a port, below the port's net.
+    # Extra {iterm x y cap} entries join the leaves and gates.
+    proc build {clock {extra {}}} {
         variable skip_nets
         set block [ord::get_db_block]
         set root_net [[$block findBTerm $clock] getNet]
@@ -257,7 +264,7 @@ namespace eval clock_tree {
         variable branch_loads
         set groups [split_groups $registers {*}$leaf_limit]
         report_level $clock 0 $registers $groups
-        set items [concat [drive_groups $groups "${clock}_leaf"] $gates]
+        set items [concat [drive_groups $groups "${clock}_leaf"] $gates $extra]
 
         # Quarters above the leaves and gates, to a depth that leaves about
         # branch_loads of them to each stage at the bottom

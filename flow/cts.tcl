@@ -4,99 +4,9 @@ source $::env(BODKIN_ROOT)/flow/clock_report.tcl
 
 set block [ord::get_db_block]
 
-# Hang each SRAM clock pin on the capture leaf whose driver lies nearest to it
-foreach entry $::sram_clock_pins {
-    lassign $entry name pin captures
-    set macro [$block findInst $name]
-    set box [[$macro findITerm $pin] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach capture $captures {
-        set net [[[$block findInst $capture] findITerm CLK] getNet]
-        lassign [[[$net getFirstOutput] getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $nearest} {
-            set best $net
-            set nearest $distance
-        }
-    }
-    [$macro findITerm $pin] connect $best
-    puts "Clock: $name/$pin on leaf net [$best getName]"
-}
-
 # Time the ports from the built tree
 set ::clock_tree_built 1
 source $::env(BODKIN_SDC)
-estimate_parasitics -placement
-
-# Move each SRAM clock pin to the capture leaf whose registers arrive nearest
-# the median of all its captures, a micron of wire counting as 0.5 ps. The
-# nearest leaf alone put one pin of u_delay0 0.38 ns after the other.
-foreach entry $::sram_clock_pins {
-    lassign $entry name pin captures
-    set macro [$block findInst $name]
-    set iterm [$macro findITerm $pin]
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set leaves {}
-    foreach capture $captures {
-        set net [[[$block findInst $capture] findITerm CLK] getNet]
-        dict lappend leaves [$net getName] [clock_report::pin_latency "$capture/CLK" clk_dsp slow]
-    }
-    set all [lsort -real [concat {*}[dict values $leaves]]]
-    set median [lindex $all [expr {[llength $all] / 2}]]
-    set best ""
-    dict for {net_name times} $leaves {
-        set net [$block findNet $net_name]
-        lassign [[[$net getFirstOutput] getInst] getLocation] x y
-        set distance [clock_report::microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set cost [expr {abs($mean - $median) + 0.0005 * $distance}]
-        if {$best eq "" || $cost < $lowest} {
-            set best $net
-            set lowest $cost
-        }
-    }
-    if {[$best getName] ne [[$iterm getNet] getName]} {
-        $iterm disconnect
-        $iterm connect $best
-        puts "Clock: $name/$pin moved to leaf net [$best getName]"
-    }
-}
-
-# Drive each SRAM clock pin from a buffer of its own outside the halo in front
-# of the pin, fed from the same net as the chosen leaf driver. The wire from
-# the leaf to the macro's pin edge loaded the leaf, and its registers' clock
-# pins came out at 226 ps of slew at tt (release run R4). Beside the leaf, the
-# buffer left a long met4 wire on the macro's pin, over the antenna ratio. The
-# new buffer sits at the same level of the tree as the leaf.
-source $::env(BODKIN_ROOT)/flow/sram_pins.tcl
-set sram_clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-foreach entry $::sram_clock_pins {
-    lassign $entry name pin captures
-    set iterm [[$block findInst $name] findITerm $pin]
-    set leaf [[[$iterm getNet] getFirstOutput] getInst]
-    if {[$leaf findITerm A] eq "NULL"} {
-        error "Clock: $name/$pin hangs on [$leaf getName], which is not a clock buffer"
-    }
-    set upper [[$leaf findITerm A] getNet]
-    set label "[string map {. _} $name]_${pin}_clkbuf"
-    set buffer [odb::dbInst_create $block $sram_clock_master $label]
-    set location [sram_pins::outside_halo $iterm [floorplan::microns [$sram_clock_master getWidth]] \
-        [floorplan::microns [$sram_clock_master getHeight]]]
-    $buffer setLocation {*}[lmap value $location {floorplan::dbu $value}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $upper
-    set net [odb::dbNet_create $block "${label}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    $iterm disconnect
-    $iterm connect $net
-    puts "Clock: $name/$pin driven by $label, fed beside [$leaf getName]"
-}
-global_connect
 estimate_parasitics -placement
 
 # Delay the leaves that arrive early. The tree builder balances the branches
@@ -175,7 +85,7 @@ proc balance_sram_groups {corner} {
             set previous $latest
             set inserted 0
             dict for {name times} $leaves {
-                if {[tcl::mathfunc::min {*}$times] > $latest - 0.2} continue
+                if {[tcl::mathfunc::min {*}$times] > $latest - 0.15} continue
                 set driver [$block findInst $name]
 
                 # Delay only a leaf, whose loads are all registers or the tree
@@ -283,10 +193,13 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Size each SRAM clock buffer to bring the pin nearest the median of its
-# captures. Lightly loaded, a clkbuf_16 put u_delay3's clk0 0.33 ns ahead of
-# its latest capture. A clkbuf_2 ahead of the buffer adds a stage where
-# sizing alone leaves the pin more than 0.2 ns early. A cell swapped outside
+# Size each SRAM clock buffer to bring the pin nearest the middle of its
+# captures' range, which keeps the group's spread smallest. The buffer is a
+# leaf of the tree that drives one pin, so as a clkbuf_16 it comes out up to
+# 0.36 ns early. A clkbuf_2 ahead of it adds a stage of about 0.2 ns where
+# sizing alone leaves the pin more than 0.1 ns early (at 0.2, u_lms_v's pins
+# stayed 0.19 ns early, and the group spread 0.41 ns at global route in trial
+# G6). A cell swapped outside
 # the resizer drops the parasitics of its nets, so they are estimated again
 # after each swap, and the resizer's next command would stop with EST-0104:
 # this comes after the last repair.
@@ -306,7 +219,7 @@ proc size_sram_clock_buffer {buffer pin median sizes} {
     }
     replace_cell [$buffer getName] $best
     foreach net [get_nets -of_objects [get_cells [$buffer getName]]] { est::estimate_parasitic_net $net }
-    puts "Clock: $pin against the median of its captures, [join $tried {, }] ns"
+    puts "Clock: $pin against the middle of its captures, [join $tried {, }] ns"
     return [list $best $best_error]
 }
 foreach entry $::sram_clock_pins {
@@ -314,9 +227,9 @@ foreach entry $::sram_clock_pins {
     set label "[string map {. _} $name]_${pin}_clkbuf"
     set buffer [$block findInst $label]
     set times [lsort -real [lmap capture $captures {clock_report::pin_latency "$capture/CLK" clk_dsp slow}]]
-    set median [lindex $times [expr {[llength $times] / 2}]]
+    set median [expr {([lindex $times 0] + [lindex $times end]) / 2.0}]
     lassign [size_sram_clock_buffer $buffer $name/$pin $median $sram_clock_sizes] size error
-    if {$error < -0.2} {
+    if {$error < -0.1} {
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] "${label}_delay"]
         $delay setLocation {*}[$buffer getLocation]
         $delay setPlacementStatus PLACED
@@ -330,7 +243,7 @@ foreach entry $::sram_clock_pins {
         estimate_parasitics -placement
         lassign [size_sram_clock_buffer $buffer $name/$pin $median $sram_clock_sizes] size error
     }
-    puts [format "Clock: %s/%s on %s, %+.3f ns from the median of its captures" $name $pin $size $error]
+    puts [format "Clock: %s/%s on %s, %+.3f ns from the middle of its captures" $name $pin $size $error]
 }
 
 detailed_placement

@@ -81,9 +81,40 @@ repair_design
 # Keep one site beside every tie cell, which otherwise breaks npc.2 against some neighbours
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Drive each SRAM clock pin from a clock buffer of its own, outside the halo
+# in front of the pin, and give the buffers to the clk_dsp tree as leaves.
+# Hung after the tree on the upper net of a capture leaf, the buffer's long
+# branch loaded that net, and the whole tree came out 0.12 ns later at the
+# slow corner after extraction (release run R5). As a leaf of the quarters,
+# each buffer joins the branch nearest to it. The buffer is sized after the
+# tree against the arrivals of its captures.
+source $::env(BODKIN_ROOT)/flow/sram_pins.tcl
+set sram_clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set sram_clock_input_cap [get_property [lindex [get_lib_pins */sky130_fd_sc_hd__clkbuf_16/A] 0] capacitance]
+set sram_clock_items {}
+foreach entry $::sram_clock_pins {
+    lassign $entry name pin captures
+    set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
+    set label "[string map {. _} $name]_${pin}_clkbuf"
+    set buffer [odb::dbInst_create [ord::get_db_block] $sram_clock_master $label]
+    set location [sram_pins::outside_halo $iterm [floorplan::microns [$sram_clock_master getWidth]] \
+        [floorplan::microns [$sram_clock_master getHeight]]]
+    $buffer setLocation {*}[lmap value $location {floorplan::dbu $value}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create [ord::get_db_block] "${label}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    lappend clock_tree::skip_nets [$net getName]
+    set box [$buffer getBBox]
+    lappend sram_clock_items [list [$buffer findITerm A] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $sram_clock_input_cap]
+    puts "Clock: $name/$pin driven by $label, a leaf of the clk_dsp tree"
+}
+
 # Build the clock trees
 foreach clock {clk_dsp clk_afe pclk} {
-    clock_tree::build $clock
+    clock_tree::build $clock [expr {$clock eq "clk_dsp" ? $sram_clock_items : {}}]
 }
 global_connect
 set_cts_config -skip_nets $clock_tree::skip_nets
