@@ -30,9 +30,12 @@ global_connect
 
 # Repair slew and capacitance once the diodes load their nets. Most of the
 # 673 slew misses of the release run R4 lay on nets that had taken 18 to 66
-# diodes here, after the last repair of the stage.
+# diodes here, after the last repair of the stage. The slew margin is 30%:
+# the drivers that missed at sign-off in release run R5 read 22 to 39% more
+# slew there than with this stage's estimate (place24669/X 0.880 ns here,
+# 1.207 ns at sign-off), behind the detailed routes and the router's diodes.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
