@@ -1,4 +1,10 @@
-# ECO on the routed database
+# ECO on the routed database (trial, not run by make)
+#
+# With the wires that the router misreads taken off, the router gets past
+# reading the database, but its first pass over the routed design reports
+# 0.54 million violations (0.15 million at 30% with the guides of untouched
+# nets cleared) and does not converge, so the round ends in routing every
+# signal net again (runs/eco.rst).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -93,11 +99,13 @@ set sizes_before [net_sizes]
 sram_pins::guard_inputs
 source $::env(BODKIN_ROOT)/flow/scan_ports.tcl
 
-# Repair slew and capacitance, then hold with the flow's margin
+# Repair slew and capacitance with margins, then hold with the flow's margin.
+# This extraction reads slews about 6% below sign-off's (1.14 against
+# 1.21 ns on txf_out_data[52] of release run R5), so the slew margin is 10%.
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_design_helper
+repair_design -slew_margin 10 -cap_margin 20 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 puts "ECO: setup WNS [nanoseconds [sta::worst_slack_scene [sta::find_scene slow] max]] ns at slow,\
     hold WNS [nanoseconds [sta::worst_slack_scene [sta::find_scene fast] min]] ns at fast after repair"
@@ -152,6 +160,37 @@ dict for {name net} $changed_nets {
     }
 }
 puts "ECO: $changed_cells cells new, resized or moved, $unrouted of [dict size $changed_nets] touched nets unrouted"
+
+# The router misreads a routed wire that has a point with an extension of its
+# own: it joins two orthogonal segments into one non-orthogonal wire, and
+# stops (DRT-1010). Those nets are routed again with the changed ones. R5's
+# routed database has 1,688 of them, and each of the 106 nets named in the
+# errors that stopped a trial round on a copy of R5 was among them.
+proc unroute_extended_wires {} {
+    set decoder [odb::dbWireDecoder]
+    set nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $decoder begin $wire
+        set extended 0
+        while {1} {
+            set opcode [$decoder next]
+            if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+            if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+                set extended 1
+                break
+            }
+        }
+        if {$extended} {
+            odb::dbWire_destroy $wire
+            incr nets
+        }
+    }
+    return $nets
+}
+puts "ECO: [unroute_extended_wires] nets with extended wire ends unrouted"
 
 # Route the changes
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
