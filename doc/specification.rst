@@ -529,7 +529,10 @@ offset.
 The tree is the project's own (flow/clock_tree.tcl). A clkbuf_16 leaf drives each compact group of
 free registers (at most 0.1 pF and 40 registers, for the clock pin slew limit of 150 ps at the
 typical corner), and every clock gate is cloned until each clone drives one group of its registers
-directly (at most 45 fF and 16 registers). Above the leaves and gates the registers' box is cut into
+directly (at most 36 fF and 12 registers; the gate's output is weaker than a clkbuf_16's, and at
+45 fF and 16 registers its clones' clock pins reached 161.6 ps at tt in release run R5). Each SRAM
+clock pin gets a clkbuf_16 of its own outside the halo in front of the pin before the tree is
+built, and that buffer counts as one more leaf. Above the leaves and gates the registers' box is cut into
 quarters a fixed number of times, three for clk_dsp, two for clk_afe and one for pclk, and each
 stage drives its four quarters from their centre. Every register of a clock is therefore the same
 number of stages from the port. A sky130 clkbuf_16 costs 0.35 to 0.8 ns a stage at the slow corner,
@@ -560,7 +563,8 @@ parasitics (run C8c in the runs record Clock tree built in quarters), is:
      - two clkbuf_16 stages
      - 2.65 ns
    * - Bottom stage
-     - about 14 leaves and gates within a quarter of about 290 by 215 um
+     - about 14 leaves and gates within a quarter of about 290 by 215 um (about 18 with the
+       clones of 12 registers)
      - clkbuf_16
      - 3.1 to 3.5 ns
    * - Leaf buffer or clock gate
@@ -570,11 +574,10 @@ parasitics (run C8c in the runs record Clock tree built in quarters), is:
 
 The late end of that range is the bottom stage of sparse quarters that reach across an SRAM (0.6 ns
 of slew), where the pass-through registers and u_delay0's captures sit. After the tree, each SRAM
-clock pin gets a clock buffer of its own outside the halo in front of the pin, fed from the same
-net as the capture leaf whose registers arrive nearest the median of its captures. The buffer is
-sized (clkbuf_16, 8 or 4, with a clkbuf_2 ahead where the pin would be more than 0.2 ns early) to
-bring the pin to that median, and the leaf keeps only its registers, so its clock pin slew stays
-within the limit. Early leaves are delayed towards the late tenth of the registers, the clk_afe and pclk roots are padded
+clock buffer is sized (clkbuf_16, 8 or 4, with a clkbuf_2 ahead where the pin would be more than
+0.1 ns early) to bring the pin to the middle of its captures' range. Fed from the upper net of a
+capture leaf instead, as in release run R5, the buffer's branch to the macro loaded that net and
+the whole tree came out 0.12 ns later after extraction. Early leaves are delayed towards the late tenth of the registers, the clk_afe and pclk roots are padded
 up to the clk_dsp window with delay cells beside the port, and the scheduled groups get their
 buffers on their leaf nets. The lane working copies have one ``clock_gate`` for each slot, so no
 register sits behind two gates.

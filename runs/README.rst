@@ -285,6 +285,94 @@ count standard cells without taps and macros.
      - 105,444 placed, taps and diodes included
      - 49.09%
      - release.rst
+   * - C11
+     - as R5, clock-gate clones at 12 registers and 36 fF
+     - Clock tree
+     - -0.00
+     - 0.00
+     - +0.04 at ff
+     -
+     -
+     - not counted
+     -
+     - clock_leaves.rst
+   * - G5
+     - as C11
+     - Global route
+     - -0.287
+     - -57.8
+     - +0.053 at ff
+     - 0
+     -
+     - not counted
+     -
+     - clock_leaves.rst
+   * - C12
+     - as C11, SRAM clock buffers as leaves of the tree, 20 loads a bottom quarter
+     - Clock tree
+     - -0.01
+     - -0.01
+     - +0.05 at ff
+     -
+     -
+     - not counted
+     -
+     - clock_leaves.rst
+   * - G6
+     - as C12
+     - Global route
+     - -0.304
+     - -69.3
+     - +0.053 at ff
+     - 0
+     -
+     - not counted
+     -
+     - clock_leaves.rst
+   * - E2
+     - ECO round of fa4ed34 on a copy of R5
+     - stopped by the router (DRT-1010)
+     - -0.111 own extraction
+     -
+     - -0.034 at ff before, +0.051 after repair
+     -
+     -
+     - 19 changed
+     -
+     - eco.rst
+   * - E3
+     - as E2, nets with extended wire ends unrouted (f99810e)
+     - stopped, router not converging
+     -
+     -
+     -
+     -
+     - 536,359 after 2 passes
+     -
+     -
+     - eco.rst
+   * - E4
+     - as E3, guides of routed nets cleared
+     - stopped, router not converging
+     -
+     -
+     -
+     -
+     - 145,685 at 30% of 1 pass
+     -
+     -
+     - eco.rst
+   * - E5
+     - as E3, every signal wire taken off first, slew margin 10%, on a copy of R5
+     - GDS, sign-off antenna, electrical, clocks, timing
+     - +0.314 extracted
+     - 0.00
+     - +0.055 at ff
+     - 0
+     - 0
+     - 92 changed
+     -
+     - eco.rst
 
 From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
 use placement parasitics and rows G the global routes' estimates. C1 and C3 ran on earlier
