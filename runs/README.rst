@@ -284,7 +284,7 @@ count standard cells without taps and macros.
      - 0
      - 105,444 placed, taps and diodes included
      - 49.09%
-     - release.rst
+     - release_r5.rst
    * - C11
      - as R5, clock-gate clones at 12 registers and 36 fF
      - Clock tree
@@ -373,6 +373,18 @@ count standard cells without taps and macros.
      - 92 changed
      -
      - eco.rst
+   * - R6
+     - f99810e (as C12, delay stage beyond 0.1 ns, 30% slew margin at global route), make signoff
+       from a clean clone
+     - GDS, sign-off S9 and S10, project scripts
+     - +0.239 extracted
+     - 0.00
+     - +0.047 at ff
+     - 0
+     - 0
+     - 106,194 placed, taps and diodes included
+     - 49.38%
+     - release.rst
 
 From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
 use placement parasitics and rows G the global routes' estimates. C1 and C3 ran on earlier
@@ -386,4 +398,4 @@ scaled by 1.3 for the slow corner.
 
 Rows R use extracted parasitics from sign-off once routed. Other records: trial_synthesis.rst
 (the choice of TAPS), signoff_first.rst (the first sign-off runs). routed.png is written by make
-picture from the final database of R5, and signoff.csv by signoff run --record.
+picture from the final database of R6, and signoff.csv by signoff run --record (S10 on R6).

@@ -67,7 +67,7 @@ Runs
 ----
 
 G3 and G4 ran from R4's placement (3_place.odb of commit fef1d40) to global routing with 8 threads;
-R5 is the release run from a clean clone (runs/release.rst).
+R5 is the release run from a clean clone (runs/release_r5.rst).
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +173,7 @@ and not in the release. Making the router accept its own wires is the open step.
 Release run R5
 --------------
 
-R5 (runs/release.rst) repeats G4 exactly up to global routing and goes on to sign-off.
+R5 (runs/release_r5.rst) repeats G4 exactly up to global routing and goes on to sign-off.
 
 .. list-table::
    :header-rows: 1
