@@ -13,8 +13,10 @@ namespace eval clock_tree {
     # gate's output is weaker: at 45 fF and 16 registers, its clones' clock
     # pins reached 161.6 ps at tt after extraction (release run R5), 145 ps
     # with placement parasitics; at 36 fF and 12, 130 ps with placement
-    # parasitics.
-    variable leaf_limit {0.100 40}
+    # parasitics. A leaf also spans at most 250 um (half-perimeter): one
+    # leaf of R6 drove two registers 530 um apart from the edge of an SRAM
+    # keepout, and its clock pins reached 165.5 ps at tt after extraction.
+    variable leaf_limit {0.100 40 250}
     variable gate_limit {0.036 12}
     # Leaves and gates for each quarter at the bottom, at most. Sixteen took
     # one stage fewer than eight, which gained more than the heavier bottom
@@ -22,6 +24,15 @@ namespace eval clock_tree {
     # lighter gate limit, where sixteen took a fourth and put the clk_dsp
     # mean 0.09 ns later at the tree stage.
     variable branch_loads 20
+    # Load (pF) that one buffer of a stage of quarters drives at most. A
+    # heavier stage gets several buffers side by side at its centre, each
+    # driving the loads of one part, so that the wire to the parent is shared.
+    # In R6 the root, the quarters and the bottom stage drove 0.25 to 0.39 pF
+    # with 0.45 to 0.6 ns slew and 0.6 to 0.8 ns of delay each at ss after
+    # extraction. Buffers of the bottom stage at the centres of their own
+    # parts instead lengthened the wires above them, and the clk_dsp mean
+    # came out 0.15 ns later at the tree stage (trial C14).
+    variable stage_limit 0.150
     variable buffer sky130_fd_sc_hd__clkbuf_16
     # Wire capacitance of the clock layers (pF/um)
     variable wire_cap 0.0002
@@ -53,17 +64,19 @@ namespace eval clock_tree {
         return [expr {[tcl::mathop::+ 0.0 {*}[lmap item $items {lindex $item 3}]] + $wire_cap * $wire}]
     }
 
-    # Cut {item x y cap} entries into groups of at most count entries and the
-    # load limit, halving along the longer side of the box. A cut by count
-    # falls where both sides need whole groups, so groups come out nearly full.
-    proc split_groups {items load_limit count} {
+    # Cut {item x y cap} entries into groups of at most count entries, the
+    # load limit and the span limit (um), halving along the longer side of the
+    # box. A cut by count falls where both sides need whole groups, so groups
+    # come out nearly full.
+    proc split_groups {items load_limit count {span_limit 1e9}} {
         set done {}
         set pending [list $items]
         while {[llength $pending]} {
             set items [lindex $pending end]
             set pending [lrange $pending 0 end-1]
             set size [llength $items]
-            if {$size <= 1 || ($size <= $count && [load $items] <= $load_limit)} {
+            if {$size <= 1 || ($size <= $count && [load $items] <= $load_limit &&
+                    [span $items] <= $span_limit)} {
                 lappend done $items
                 continue
             }
@@ -135,9 +148,9 @@ namespace eval clock_tree {
         }
     }
 
-    # Drive each group from a new clock buffer at its centre, and return the
-    # buffers' inputs as {iterm x y} entries
-    proc drive_groups {groups prefix} {
+    # Drive each group from a new clock buffer at its centre, or at the given
+    # location, and return the buffers' inputs as {iterm x y} entries
+    proc drive_groups {groups prefix {location {}}} {
         variable buffer
         variable skip_nets
         set block [ord::get_db_block]
@@ -148,7 +161,11 @@ namespace eval clock_tree {
         foreach group $groups {
             set name "${prefix}_$index"
             set driver [odb::dbInst_create $block $master $name]
-            lassign [centre $group] x y
+            if {[llength $location]} {
+                lassign $location x y
+            } else {
+                lassign [centre $group] x y
+            }
             $driver setLocation $x $y
             $driver setPlacementStatus PLACED
             set net [odb::dbNet_create $block "${name}_net"]
@@ -214,11 +231,21 @@ namespace eval clock_tree {
         return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
     }
 
+    # Drive the entries from one buffer at their centre, or from several side
+    # by side there when their load is over the stage limit
+    proc drive_stage {items prefix} {
+        variable stage_limit
+        variable stage_counts
+        set groups [split_groups $items $stage_limit 1e9]
+        dict incr stage_counts [llength $groups]
+        return [drive_groups $groups $prefix [centre $items]]
+    }
+
     # Drive the entries through depth stages of quarters, and return the
-    # input of the stage at the top
+    # inputs of the stage at the top
     proc quarters {items depth prefix} {
         if {$depth == 0} {
-            return [drive_groups [list $items] $prefix]
+            return [drive_stage $items $prefix]
         }
         set children {}
         set index 0
@@ -229,7 +256,7 @@ namespace eval clock_tree {
                 incr index
             }
         }
-        return [drive_groups [list $children] $prefix]
+        return [drive_stage $children $prefix]
     }
 
     # Build the tree of the clock that enters at a port, below the port's net.
@@ -270,13 +297,17 @@ namespace eval clock_tree {
         # branch_loads of them to each stage at the bottom
         set depth 0
         while {[llength $items] > $branch_loads * (4 ** $depth)} { incr depth }
-        set root [lindex [quarters $items $depth "${clock}_tree"] 0 0]
+        variable stage_counts [dict create]
+        set roots [lmap input [quarters $items $depth "${clock}_tree"] {lindex $input 0}]
         set level [expr {$depth + 2}]
         puts "Clock: $clock has [llength $items] leaves and gates below $depth stages of quarters and the root"
+        dict for {count stages} [lsort -stride 2 -integer $stage_counts] {
+            puts "Clock: $clock has $stages stages driven by $count buffers side by side"
+        }
 
         # Feed the root from the port
-        $root connect $root_net
+        foreach root $roots { $root connect $root_net }
         lappend skip_nets [$root_net getName]
-        puts "Clock: $clock tree has $level levels, root [[$root getInst] getName]"
+        puts "Clock: $clock tree has $level levels, root [join [lmap root $roots {[$root getInst] getName}] {, }]"
     }
 }
