@@ -527,20 +527,25 @@ about 0.8 ns at the slow corner, and no sink is later than 4.0 ns. The lane accu
 offset.
 
 The tree is the project's own (flow/clock_tree.tcl). A clkbuf_16 leaf drives each compact group of
-free registers (at most 0.1 pF and 40 registers, for the clock pin slew limit of 150 ps at the
-typical corner), and every clock gate is cloned until each clone drives one group of its registers
-directly (at most 36 fF and 12 registers; the gate's output is weaker than a clkbuf_16's, and at
-45 fF and 16 registers its clones' clock pins reached 161.6 ps at tt in release run R5). Each SRAM
-clock pin gets a clkbuf_16 of its own outside the halo in front of the pin before the tree is
-built, and that buffer counts as one more leaf. Above the leaves and gates the registers' box is cut into
-quarters a fixed number of times, three for clk_dsp, two for clk_afe and one for pclk, and each
-stage drives its four quarters from their centre. Every register of a clock is therefore the same
-number of stages from the port. A sky130 clkbuf_16 costs 0.35 to 0.8 ns a stage at the slow corner,
-mostly its own delay and the slew of its load, so the tree is kept to as few stages as reach the
-whole die: a binary tree needs two stages where a quarter stage needs one.
+free registers (at most 0.1 pF, 40 registers and 250 um half-perimeter, for the clock pin slew limit
+of 150 ps at the typical corner; in release run R6 a leaf without the span limit drove two
+registers 530 um apart and reached 165.5 ps), and every clock gate is cloned until each clone
+drives one group of its registers directly (at most 36 fF and 12 registers; the gate's output is
+weaker than a clkbuf_16's, and at 45 fF and 16 registers its clones' clock pins reached 161.6 ps at
+tt in release run R5). Each SRAM clock pin gets a clkbuf_16 of its own outside the halo in front of
+the pin before the tree is built, and that buffer counts as one more leaf. Above the leaves and
+gates the registers' box is cut into quarters a fixed number of times, three for clk_dsp, two for
+clk_afe and one for pclk, and each stage drives its four quarters from their centre. Every register
+of a clock is therefore the same number of stages from the port. A sky130 clkbuf_16 costs 0.35 to
+0.8 ns a stage at the slow corner, mostly its own delay and the slew of its load, so the tree is
+kept to as few stages as reach the whole die: a binary tree needs two stages where a quarter stage
+needs one. A stage whose load passes 0.15 pF is driven by two or more clkbuf_16 side by side at
+its centre, each driving one part of the stage's loads, so that no buffer drives the 0.25 to
+0.39 pF that held R6's stages at 0.6 to 0.8 ns with 0.45 to 0.6 ns of slew.
 
 The latency budget of clk_dsp at the slow corner, from the clock-tree stage with placement
-parasitics (run C8c in the runs record Clock tree built in quarters), is:
+parasitics (trial C15 in the runs record Buffers side by side on the heavy stages of the clock
+tree, the tree of release run R7), is:
 
 .. list-table::
    :header-rows: 1
@@ -549,38 +554,40 @@ parasitics (run C8c in the runs record Clock tree built in quarters), is:
      - Distance and layers
      - Cells
      - Arrival after it
-   * - Port drive and trunk buffer
+   * - Port and padding
      - at the east edge, centre band height
-     - clkbuf_4 (assumed driver), clkbuf_16
-     - 0.48 ns
-   * - Trunk to the root at the die's centre, root stage
-     - 1.15 mm west along the centre band on met3 and met4, then 0.57 mm and 0.43 mm to the
-       quarters
-     - clkbuf_16 driving four
-     - 1.33 ns
+     - two clkbuf_2 beside the port
+     - 0.46 ns
+   * - Trunk buffer and trunk
+     - 1.1 mm west along the centre band on met3 and met4 to the die's centre
+     - clkbuf_16 driving the root's buffers
+     - 0.90 ns
+   * - Root stage
+     - 0.57 mm and 0.43 mm to the quarters
+     - five clkbuf_16 side by side, one for each part of about 0.2 pF
+     - 1.65 ns
    * - Second and third quarter stages
      - 0.29 and 0.14 mm to each quarter's centre
-     - two clkbuf_16 stages
-     - 2.65 ns
+     - clkbuf_16, one to four side by side
+     - 2.6 ns
    * - Bottom stage
-     - about 14 leaves and gates within a quarter of about 290 by 215 um (about 18 with the
-       clones of 12 registers)
-     - clkbuf_16
-     - 3.1 to 3.5 ns
+     - about 18 leaves and gates within a quarter of about 290 by 215 um
+     - clkbuf_16, one to three side by side
+     - 2.95 to 3.05 ns
    * - Leaf buffer or clock gate
      - registers within about 100 um, met1 and met2
      - clkbuf_16 or sdlclkp_4
-     - 3.45 to 4.1 ns
+     - 3.06 to 3.65 ns (mean 3.26)
 
-The late end of that range is the bottom stage of sparse quarters that reach across an SRAM (0.6 ns
-of slew), where the pass-through registers and u_delay0's captures sit. After the tree, each SRAM
-clock buffer is sized (clkbuf_16, 8 or 4, with a clkbuf_2 ahead where the pin would be more than
+The late end of that range is the scheduled lane_products group (+0.2 ns) and the bottom stage of
+sparse quarters that reach across an SRAM, where u_lms_v's capture leaves sit. After the tree, each
+SRAM clock buffer is sized (clkbuf_16, 8 or 4, with a clkbuf_2 ahead where the pin would be more than
 0.1 ns early) to bring the pin to the middle of its captures' range. Fed from the upper net of a
 capture leaf instead, as in release run R5, the buffer's branch to the macro loaded that net and
-the whole tree came out 0.12 ns later after extraction. Early leaves are delayed towards the late tenth of the registers, the clk_afe and pclk roots are padded
-up to the clk_dsp window with delay cells beside the port, and the scheduled groups get their
-buffers on their leaf nets. The lane working copies have one ``clock_gate`` for each slot, so no
-register sits behind two gates.
+the whole tree came out 0.12 ns later after extraction. Early leaves are delayed towards the late
+tenth of the registers, the roots of all three clocks are padded up to the planned mean with delay
+cells beside the port, and the scheduled groups get their buffers on their leaf nets. The lane
+working copies have one ``clock_gate`` for each slot, so no register sits behind two gates.
 
 Timing budgets at the slow corner
 ---------------------------------
