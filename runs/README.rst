@@ -384,6 +384,105 @@ count standard cells without taps and macros.
      - 0
      - 106,194 placed, taps and diodes included
      - 49.38%
+     - release_r6.rst
+   * - C13
+     - R6's placement, leaves span at most 250 um
+     - Clock tree, stopped after the balancing
+     -
+     -
+     -
+     -
+     -
+     - not counted
+     -
+     - clock_stages.rst
+   * - C14
+     - as C13, bottom stage cut to 500 um parts, each at its own centre
+     - Clock tree, stopped in the balancing
+     -
+     -
+     -
+     -
+     -
+     - not counted
+     -
+     - clock_stages.rst
+   * - C15
+     - as C13, buffers side by side on stages over 0.15 pF (8c76b0f)
+     - Clock tree
+     - +0.05
+     - 0.00
+     - +0.05 at ff
+     -
+     -
+     - not counted
+     -
+     - clock_stages.rst
+   * - G7
+     - as C15
+     - Global route
+     - -0.279
+     - -58.0
+     - +0.051 at ff
+     - 0
+     -
+     - not counted
+     -
+     - clock_stages.rst
+   * - C16
+     - as C15, parts' loads from the stage's centre, quarters cut in gaps
+     - Clock tree
+     - 0.00
+     - 0.00
+     - +0.06 at ff
+     -
+     -
+     - not counted
+     -
+     - clock_stages.rst
+   * - G8
+     - as C16
+     - Global route
+     - -0.292
+     - -63.1
+     - +0.068 at ff
+     - 0
+     -
+     - not counted
+     -
+     - clock_stages.rst
+   * - C17
+     - as C15, parts' loads from the stage's centre, far bottom parts at their own centre
+     - Clock tree
+     - +0.01
+     - 0.00
+     - +0.05 at ff
+     -
+     -
+     - not counted
+     -
+     - clock_stages.rst
+   * - G9
+     - as C17
+     - Global route
+     - -0.406
+     - -60.9
+     - +0.066 at ff
+     - 0
+     -
+     - not counted
+     -
+     - clock_stages.rst
+   * - R7
+     - 8c76b0f (as C15), make signoff from a clean clone
+     - GDS, sign-off S11 and S12, project scripts
+     - +0.057 extracted
+     - 0.00
+     - +0.042 at ff
+     - 0
+     - 0
+     - 104,946 placed, taps and diodes included
+     - 49.30%
      - release.rst
 
 From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
@@ -398,4 +497,4 @@ scaled by 1.3 for the slow corner.
 
 Rows R use extracted parasitics from sign-off once routed. Other records: trial_synthesis.rst
 (the choice of TAPS), signoff_first.rst (the first sign-off runs). routed.png is written by make
-picture from the final database of R6, and signoff.csv by signoff run --record (S10 on R6).
+picture from the final database of R7, and signoff.csv by signoff run --record (S12 on R7).

@@ -51,6 +51,9 @@ CLOCK_PARASITICS=global_routing on each 5_1_grt.odb, R6's own included.
   side by side at its centre, each driving one part of the stage's loads (commit 8c76b0f).
 - C16: as C15, with each part's load counting the wire from the stage's centre, and quarters cut
   in the widest gap between 35% and 65% of their loads where that gap is at least 100 um.
+- C17: as C15, with each part's load counting the wire from the stage's centre, and each part of a
+  bottom stage whose own centre lies more than 250 um from the stage's centre driven from its own
+  centre (the quarter cut at the middle as in C15).
 
 Tree stage, ss_100C_1v60, placement parasitics (clock-tree stage log):
 
@@ -63,8 +66,10 @@ Tree stage, ss_100C_1v60, placement parasitics (clock-tree stage log):
      - C14
      - C15
      - C16
+     - C17
    * - leaves of clk_dsp, widest (um)
      - 251, 597
+     - 272, 249
      - 272, 249
      - 272, 249
      - 272, 249
@@ -75,18 +80,21 @@ Tree stage, ss_100C_1v60, placement parasitics (clock-tree stage log):
      - 4.034
      - 3.329
      - 3.337
+     - 3.503
    * - late tenth that the balancing aims at (ns)
      - 3.686
      - 3.722
      - 3.918
      - 2.958
      - 2.889
+     - 2.970
    * - leaves delayed in the first balancing round
      - 728
      - 806
      - 837
      - 168
      - 119
+     - 143
 
 C14 was stopped in the balancing: its bottom buffers at their own parts' centres lengthened the
 wires of the stage above, and the tree came out 0.15 ns later than C13's. C13 alone costs
@@ -147,42 +155,52 @@ Global route, ss_100C_1v60:
      - R6
      - G7 (C15)
      - G8 (C16)
+     - G9 (C17)
    * - clk_dsp unscheduled, min / mean / max (ns)
      - 3.347 / 3.569 / 4.019
      - 3.058 / 3.256 / 3.570
      - 3.227 / 3.435 / 3.728
+     - 3.113 / 3.329 / 3.596
    * - clk_dsp port and pass-through registers, min / max (ns)
      - 3.347 / 3.748
      - 3.116 / 3.370
      - 3.256 / 3.579
+     - 3.113 / 3.510
    * - clk_afe port registers, min / max (ns)
      - 3.478 / 3.656
      - 3.345 / 3.499
      - 3.388 / 3.531
+     - 3.290 / 3.437
    * - pclk port registers, min / max (ns)
      - 3.125 / 3.361
      - 3.116 / 3.264
      - 3.171 / 3.386
+     - 3.005 / 3.220
    * - unscheduled flops outside 0.3 ns of the mean
      - 106
      - 20
+     - 0
      - 0
    * - sinks above 4.0 ns
      - 10 (latest 4.019)
      - 0 (latest 3.634)
      - 0 (latest 3.783)
+     - 0 (latest 3.722)
    * - SRAM groups, spread (ns)
      - 0.079 to 0.293, u_lms_v 0.311
      - 0.118 to 0.188, u_lms_v 0.410
      - 0.089 to 0.246, u_lms_v 0.381
+     - 0.093 to 0.228 (u_lms_v)
    * - lane_products achieved (planned +0.200)
      - +0.285
      - +0.236
      - +0.243
+     - +0.246
    * - setup WNS after the last repair (ns)
      - -0.304
      - -0.279
      - -0.292
+     - -0.406
 
 In R6 extraction moved the clk_dsp figures 0.04 to 0.15 ns later than its global-route estimate and
 clk_afe's port registers 0.3 ns earlier. C16 padded clk_dsp one step further than C15 (mean 3.349
@@ -196,3 +214,16 @@ leaves that are fed from the bottom stage clk_dsp_tree_3_2_3 at y = 1,660 um, on
 macro, while the stage above it, clk_dsp_tree_3_2_0, stands at y = 1,232 um beside those leaves.
 The quarter cut keeps these leaves with the loads north of the macro, C16's gap rule left them
 there too, and the wire runs 430 um north and back.
+
+C17 keeps the middle cut and moves the far parts of a bottom stage instead: 26 parts of clk_dsp's
+stages got their buffer at their own centre. In G9 every clk_dsp SRAM group is within 0.3 ns
+(u_lms_v 0.228), every unscheduled flop lies within 0.3 ns of the mean and no sink is above 4.0 ns.
+Its clk_dsp port registers spread 0.4 ns, from 3.113 to 3.510, and miss the window by 0.01 ns at
+global route with the padding of C15 (two clkbuf_2 to a mean of 3.257 at the tree stage). The
+release flow after C17 (commit 241cc61) pads clk_dsp to 3.10 ns in place of 3.25, one clkbuf_2
+less, to centre the port registers in the window after R6's extraction offsets. G9's setup after
+the last global-route repair is 0.1 ns worse than G7's (-0.406 at u_lane_0_h.term_q[19], in the
+scheduled lane_products group); R6 gained 0.54 ns from its global-route estimate to sign-off.
+
+Release runs R7 (commit 8c76b0f, the tree of C15) and R8 (commit 241cc61, the tree of C17 with
+the lower padding) are recorded in runs/release.rst.
