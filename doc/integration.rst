@@ -7,11 +7,12 @@ asynchronous clocks and three resets, and join its supplies at the ends of its m
 the block does at its ports and registers is given in the interface description, and how it works
 in the specification. These notes give what the block needs from the chip and what it gives.
 
-Figures name the run that made them. R6 is the routed and streamed layout of release 1.1 and S10
-the sign-off run on it (see the document Runs and its record Release run R6 and sign-off S10).
-"make handoff on R6" means the hand-off views built from the database of R6 with the parasitics
-that S10 extracted. The block is not signed off, and the open items are listed on the repository's
-front page (section Closed and open).
+Figures name the run that made them. R7 is the routed and streamed layout of release 1.2 and S12
+the sign-off run on it (see the document Runs and its record Release run R7 and sign-off S12).
+"make handoff on R7" means the hand-off views built from the database of R7 with the parasitics
+that S12 extracted. S12 gives SIGNOFF PASS. The project's own clock check still misses two of its
+targets, listed on the repository's front page (section Closed and open) and at the end of these
+notes.
 
 Clocks
 ------
@@ -66,63 +67,64 @@ SRAM clock pin of the clock, which the timing models carry as their clock tree p
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R6)
-     - All sinks from the pin (make handoff on R6)
-     - Port registers with the driver (make check-clocks on R6)
+     - Port registers from the pin (make handoff on R7)
+     - All sinks from the pin (make handoff on R7)
+     - Port registers with the driver (make check-clocks on R7)
    * - ss_100C_1v60
-     - 3.407 to 3.697 ns
-     - 3.359 to 4.067 ns
-     - 3.497 to 3.787 ns
+     - 3.067 to 3.302 ns
+     - 2.961 to 3.627 ns
+     - 3.121 to 3.355 ns
    * - tt_025C_1v80
-     - 1.928 to 2.084 ns
-     - 1.869 to 2.279 ns
+     - 1.732 to 1.851 ns
+     - 1.660 to 2.054 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.249 to 1.354 ns
-     - 1.212 to 1.472 ns
-     - 1.280 to 1.385 ns
+     - 1.145 to 1.216 ns
+     - 1.089 to 1.357 ns
+     - 1.163 to 1.234 ns
 
 .. list-table:: clk_afe
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R6)
-     - All sinks from the pin (make handoff on R6)
-     - Port registers with the driver (make check-clocks on R6)
+     - Port registers from the pin (make handoff on R7)
+     - All sinks from the pin (make handoff on R7)
+     - Port registers with the driver (make check-clocks on R7)
    * - ss_100C_1v60
-     - 3.132 to 3.296 ns
-     - 3.132 to 3.391 ns
-     - 3.182 to 3.347 ns
+     - 3.106 to 3.250 ns
+     - 3.106 to 3.342 ns
+     - 3.157 to 3.300 ns
    * - tt_025C_1v80
-     - 1.746 to 1.836 ns
-     - 1.724 to 1.861 ns
+     - 1.739 to 1.825 ns
+     - 1.739 to 1.846 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.174 to 1.234 ns
-     - 1.148 to 1.242 ns
-     - 1.190 to 1.251 ns
+     - 1.168 to 1.228 ns
+     - 1.168 to 1.231 ns
+     - 1.184 to 1.244 ns
 
 .. list-table:: pclk
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R6)
-     - All sinks from the pin (make handoff on R6)
-     - Port registers with the driver (make check-clocks on R6)
+     - Port registers from the pin (make handoff on R7)
+     - All sinks from the pin (make handoff on R7)
+     - Port registers with the driver (make check-clocks on R7)
    * - ss_100C_1v60
-     - 3.035 to 3.281 ns
-     - 3.035 to 3.290 ns
-     - 3.085 to 3.331 ns
+     - 2.960 to 3.108 ns
+     - 2.922 to 3.130 ns
+     - 3.009 to 3.157 ns
    * - tt_025C_1v80
-     - 1.673 to 1.813 ns
-     - 1.673 to 1.819 ns
+     - 1.619 to 1.703 ns
+     - 1.601 to 1.718 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.089 to 1.175 ns
-     - 1.089 to 1.179 ns
-     - 1.106 to 1.191 ns
+     - 1.068 to 1.123 ns
+     - 1.049 to 1.128 ns
+     - 1.084 to 1.139 ns
 
-In R6 the clk_dsp port registers reach above the window, while clk_afe and pclk lie inside it.
+In R7 the port registers of all three clocks lie inside the window with the assumed driver. From
+the pin, without that buffer, pclk's earliest port register is at 2.960 ns, 0.04 ns below it.
 The make handoff figures come from 262 clk_dsp, 80 clk_afe and 132 pclk port registers, and the
 clock tree paths from 5,533 clk_dsp, 758 clk_afe and 257 pclk sinks.
 
@@ -137,7 +139,8 @@ output delay is the part left to your logic after the pin. Every input is timed 
 loaded with 20 fF. Drive the pins at least that strongly and load the outputs no more, or time the
 boundary with the timing models.
 
-Pin positions are read from the hand-off abstract (make handoff on R6). The position runs along the
+Pin positions are read from the hand-off abstract (make handoff on R7; its pins are those of R6's
+abstract). The position runs along the
 edge from the block's origin at its lower left corner: upwards on the west and east edges and
 eastwards on the north and south edges. The pins reach 0.8 um into the block on met3 and
 0.485 um on met2.
@@ -317,7 +320,7 @@ The flow inserts eight scan chains, stitched after placement. No chain crosses c
      - pclk
      - 257
 
-The lengths are those of the routed database of R6 (its chain list, 6,536 flops in all). The scan
+The lengths are those of the routed database of R7 (its chain list, 6,536 flops in all). The scan
 shift simulation, which holds test_mode and scan_en at 1, passes on that database (front page,
 section Closed and open).
 
@@ -357,28 +360,28 @@ estimates. The activity comes from a simulation without cell delays, so glitch p
      - Value
      - Run
    * - Total power
-     - 110.8 mW
-     - S10
+     - 109.8 mW
+     - S12
    * - SRAMs
      - 41.4 mW
-     - S10
+     - S12
    * - Clock network
-     - 19.0 mW
-     - S10
+     - 18.0 mW (1,930 buffers, inverters and gates)
+     - S12
    * - Leakage
      - 0.06 mW
-     - S10
+     - S12
    * - Static IR drop, VDD
-     - 0.340% (6.12 mV), at clk_dsp_leaf_186
-     - S10
+     - 0.336% (6.05 mV), at clk_dsp_tree_0
+     - S12
    * - Static IR drop, VSS
-     - 0.346% (6.24 mV), at clk_dsp_tree_0
-     - S10
+     - 0.335% (6.02 mV), at clk_dsp_tree_3
+     - S12
 
 The drop was computed with ideal supplies at both ends of every met5 strap: 62 points for VDD and 64
 for VSS, at x = 1.00 um on the west edge and x = 2304.98 um on the east edge. The straps are 3.2 um
 wide, run east to west, and repeat every 54.4 um for each supply. The block uses about 12% of the
-3% static limit per rail (0.35% of VDD on the worse rail, VSS). Your grid's drop up to the strap ends adds to it, so with
+3% static limit per rail (0.34% of VDD on the worse rail, VDD). Your grid's drop up to the strap ends adds to it, so with
 3% for the whole chip your grid may drop up to about 2.65% at the strap ends. The figures hold only
 if you connect every strap at both ends. Signals do not use met5, and the abstract blocks every
 layer over the whole block, so you route nothing across it.
@@ -388,34 +391,34 @@ SRAM timing estimates
 
 The SRAM Liberty is typical only. The flow and sign-off use copies scaled by 1.3 at ss_100C_1v60
 and by 0.8 at ff_n40C_1v95, so every figure that rests on the macro's timing is an estimate. The
-worst slacks in func on paths that start or end at a macro, timed by OpenSTA on R6's database with
-S10's parasitics of each corner and the func constraints, are below. The worst path into an SRAM
-input at ss_100C_1v60 is S10's worst setup path (probe_first into u_delay2's addr0[1], +0.239 ns),
-and the minimum periods are S10's own:
+worst slacks in func on paths that start or end at a macro, timed by OpenSTA on R7's database with
+S12's parasitics of each corner and the func constraints, are below. The worst path into an SRAM
+input at ss_100C_1v60 is S12's worst setup path (accumulate_first into u_delay2's addr0[6], +0.057
+ns), and the minimum periods are S12's own:
 
 .. list-table::
    :header-rows: 1
 
-   * - Path (R6, func)
+   * - Path (R7, func)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - SRAM read data to capture register, setup
-     - +3.609 ns
-     - +4.724 ns
-     - +5.177 ns
+     - +3.291 ns
+     - +4.568 ns
+     - +5.101 ns
    * - SRAM read data to capture register, hold
-     - +6.395 ns
-     - +6.557 ns
-     - +6.670 ns
+     - +6.560 ns
+     - +6.622 ns
+     - +6.691 ns
    * - Into SRAM inputs, setup
-     - +0.239 ns
-     - +6.150 ns
-     - +8.694 ns
+     - +0.057 ns
+     - +6.033 ns
+     - +8.584 ns
    * - Into SRAM inputs, hold
-     - +1.171 ns
-     - +0.563 ns
-     - +0.335 ns
+     - +1.222 ns
+     - +0.575 ns
+     - +0.346 ns
    * - Minimum period at the SRAM clock
      - +11.005 ns
      - +11.542 ns
@@ -424,9 +427,10 @@ and the minimum periods are S10's own:
 The macro's read data is held only briefly after the next rising edge, and its Liberty has no arc
 for that, so timing analysis cannot see the hazard. Each capture register therefore sits against
 the macro's data pins and is clocked within 0.3 ns of the macro, whose clock pins have a clock
-buffer each. In R6 the SRAM groups span 0.107 to 0.252 ns at ss_100C_1v60 for five macros and
-0.343 ns for u_lms_v, which misses the limit, and 0.047 to 0.130 ns at ff_n40C_1v95 (make
-check-clocks on R6). The SRAM clock pins count among the sinks
+buffer each. In R7 the SRAM groups span 0.087 to 0.189 ns at ss_100C_1v60 for five macros and
+0.483 ns for u_lms_v, which misses the limit (its latest captures, p1_rdata south of the macro,
+hang on a branch from its far side), and 0.033 to 0.187 ns at ff_n40C_1v95 (make check-clocks on
+R7). The SRAM clock pins count among the sinks
 of the timing models' clock tree paths.
 
 Timing models
@@ -458,18 +462,18 @@ sign-off's parasitics are missing or older than the database. You rebuild everyt
    make handoff    # the views, each checked as below
 
 ``HANDOFF`` selects another folder, ``HANDOFF_PARASITICS`` another folder of sign-off's parasitics
-and ``HANDOFF_THREADS`` the threads of each OpenROAD session (4 by default). On R6 the whole target
-took 644 s with 8 threads.
+and ``HANDOFF_THREADS`` the threads of each OpenROAD session (4 by default). On R7 the whole target
+took 611 s with 8 threads.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Size (R6)
+     - Size (R7)
      - Content
      - Checked by make handoff
    * - ``bodkin_xpic.gds``
-     - 123,120,524 bytes
+     - 122,491,790 bytes
      - Stream of the block with the kit's SRAM layout merged
      - Copied unchanged from the flow's stream, which sign-off's DRC and LVS read
    * - ``bodkin_xpic.lef``
@@ -477,20 +481,20 @@ took 644 s with 8 threads.
      - Abstract: 365 signal pins on met2 and met3, VDD and VSS on met5, every layer blocked
      - Read with the platform's LEF, its pins compared with both netlists by name and direction
    * - ``bodkin_xpic.v``
-     - 11.9 MB
-     - Netlist without supplies or physical-only cells, 106,200 instances
+     - 11.7 MB
+     - Netlist without supplies or physical-only cells, 104,952 instances
      - Read and linked, its 365 ports compared with the abstract
    * - ``bodkin_xpic.pwr.v``
-     - 48.1 MB
-     - Netlist with VDD and VSS and every cell, 422,180 instances
+     - 47.8 MB
+     - Netlist with VDD and VSS and every cell, 421,202 instances
      - Read and linked, its 367 ports compared with the abstract
    * - ``bodkin_xpic_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``, ``_ff_n40C_1v95.spef``
-     - 104.0 to 105.7 MB
+     - 103.2 to 104.8 MB
      - Sign-off's extraction of each corner: maximum RC, nominal and minimum RC
-     - Read into the database: one net for each of the 102,154 routed nets, no unknown name, and
-       total capacitance falling from slow to fast (670.7, 616.7 and 549.7 pF)
+     - Read into the database: one net for each of the 101,070 routed nets, no unknown name, and
+       total capacitance falling from slow to fast (670.2, 616.2 and 549.3 pF)
    * - ``bodkin_xpic.func.sdc``, ``bodkin_xpic.shift.sdc``
-     - 146.2 and 155.8 kB
+     - 143.7 and 153.5 kB
      - Constraints of each mode, with the budgets resolved to reference registers
      - Read in a fresh session on the netlist: every query matches, and the file writes back
        unchanged
@@ -509,7 +513,7 @@ a model checked against another corner's parasitics, and missing or older sign-o
 What was not checked
 --------------------
 
-- Metal density. S10's DRC ran without it.
+- Metal density. S12's DRC ran without it.
 - The SRAM's internals. LVS treats the macros as the kit's black boxes, and their timing is the
   typical Liberty, scaled.
 - The stream against the abstract. The LEF is written from the database and is not compared with
@@ -520,6 +524,6 @@ What was not checked
   that they read back unchanged, and sign-off judges the source constraints.
 - Capture timing (test_mode at 1, scan_en at 0) and the settling of scan_en and test_mode. The
   40 ns allowance above is a requirement, not a measured figure.
-- The open items of S10 and R6 (front page, section Closed and open): clock-pin slew at 2 pins at
-  tt_025C_1v80, the insertion window of clk_dsp, 153 clk_dsp flops outside the skew window, 275
-  sinks above 4.0 ns and the u_lms_v SRAM group at ss_100C_1v60.
+- The open items of R7 (front page, section Closed and open), from make check-clocks: 76 clk_dsp
+  flops outside 0.3 ns of their mean at ss_100C_1v60 (latest 3.647 ns against a mean of 3.270) and
+  the u_lms_v SRAM group at ss_100C_1v60 (0.483 ns against 0.3). Sign-off S12 passes every check.
