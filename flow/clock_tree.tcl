@@ -67,19 +67,16 @@ namespace eval clock_tree {
     # Cut {item x y cap} entries into groups of at most count entries, the
     # load limit and the span limit (um), halving along the longer side of the
     # box. A cut by count falls where both sides need whole groups, so groups
-    # come out nearly full. With an anchor {x y}, where the groups' drivers
-    # will stand, each group's load and span count the wire from there.
-    proc split_groups {items load_limit count {span_limit 1e9} {anchor {}}} {
+    # come out nearly full.
+    proc split_groups {items load_limit count {span_limit 1e9}} {
         set done {}
         set pending [list $items]
         while {[llength $pending]} {
             set items [lindex $pending end]
             set pending [lrange $pending 0 end-1]
             set size [llength $items]
-            set measured $items
-            if {[llength $anchor]} { lappend measured [list {} {*}$anchor 0.0] }
-            if {$size <= 1 || ($size <= $count && [load $measured] <= $load_limit &&
-                    [span $measured] <= $span_limit)} {
+            if {$size <= 1 || ($size <= $count && [load $items] <= $load_limit &&
+                    [span $items] <= $span_limit)} {
                 lappend done $items
                 continue
             }
@@ -151,10 +148,9 @@ namespace eval clock_tree {
         }
     }
 
-    # Drive each group from a new clock buffer at its centre, or at the
-    # location given for it, and return the buffers' inputs as {iterm x y}
-    # entries
-    proc drive_groups {groups prefix {locations {}}} {
+    # Drive each group from a new clock buffer at its centre, or at the given
+    # location, and return the buffers' inputs as {iterm x y} entries
+    proc drive_groups {groups prefix {location {}}} {
         variable buffer
         variable skip_nets
         set block [ord::get_db_block]
@@ -165,8 +161,8 @@ namespace eval clock_tree {
         foreach group $groups {
             set name "${prefix}_$index"
             set driver [odb::dbInst_create $block $master $name]
-            if {[llength $locations]} {
-                lassign [lindex $locations $index] x y
+            if {[llength $location]} {
+                lassign $location x y
             } else {
                 lassign [centre $group] x y
             }
@@ -236,42 +232,20 @@ namespace eval clock_tree {
     }
 
     # Drive the entries from one buffer at their centre, or from several side
-    # by side there when their load, with the wire from the centre, is over
-    # the stage limit. At the bottom stage, a part whose own centre lies more
-    # than stage_reach um from the stage's centre gets its buffer at its own
-    # centre: in trials C15 and C16 the bottom stage of a quarter that reached
-    # across u_lms_v stood 430 um north of the macro's capture leaves, right
-    # beside the stage above it, and those captures came out as the latest of
-    # their group (0.41 ns spread at global route; 0.23 in trial C17).
-    variable stage_reach 250
-    proc drive_stage {items prefix {bottom 0}} {
+    # by side there when their load is over the stage limit
+    proc drive_stage {items prefix} {
         variable stage_limit
         variable stage_counts
-        variable stage_reach
-        variable far_parts
-        set location [centre $items]
-        set groups [split_groups $items $stage_limit 1e9 1e9 $location]
+        set groups [split_groups $items $stage_limit 1e9]
         dict incr stage_counts [llength $groups]
-        set locations {}
-        foreach group $groups {
-            set own [centre $group]
-            set distance [microns [expr {abs([lindex $own 0] - [lindex $location 0]) +
-                abs([lindex $own 1] - [lindex $location 1])}]]
-            if {$bottom && $distance > $stage_reach} {
-                lappend locations $own
-                incr far_parts
-            } else {
-                lappend locations $location
-            }
-        }
-        return [drive_groups $groups $prefix $locations]
+        return [drive_groups $groups $prefix [centre $items]]
     }
 
     # Drive the entries through depth stages of quarters, and return the
     # inputs of the stage at the top
     proc quarters {items depth prefix} {
         if {$depth == 0} {
-            return [drive_stage $items $prefix 1]
+            return [drive_stage $items $prefix]
         }
         set children {}
         set index 0
@@ -324,14 +298,12 @@ namespace eval clock_tree {
         set depth 0
         while {[llength $items] > $branch_loads * (4 ** $depth)} { incr depth }
         variable stage_counts [dict create]
-        variable far_parts 0
         set roots [lmap input [quarters $items $depth "${clock}_tree"] {lindex $input 0}]
         set level [expr {$depth + 2}]
         puts "Clock: $clock has [llength $items] leaves and gates below $depth stages of quarters and the root"
         dict for {count stages} [lsort -stride 2 -integer $stage_counts] {
             puts "Clock: $clock has $stages stages driven by $count buffers side by side"
         }
-        puts "Clock: $clock has $far_parts parts of stages driven from their own centre"
 
         # Feed the root from the port
         foreach root $roots { $root connect $root_net }

@@ -128,12 +128,8 @@ proc balance_sram_groups {corner} {
 # a clock buffer trims the rest. A root already above the target keeps its
 # natural insertion. The targets aim at 3.25 ns in the extracted layout: R3
 # padded both clocks to 3.19 ns here, and its port registers came out at a
-# mean of 3.09 ns on clk_afe and 3.57 ns on pclk after extraction. clk_dsp's
-# port registers spread 0.4 ns with the tree of buffers side by side, and
-# padded to 3.25 they reached 3.51 ns at global route (trial G9), where R6's
-# extraction added 0.04 to 0.15 ns more: one clkbuf_2 less (3.10) centres
-# them in the 3.0 to 3.5 ns window.
-set targets {clk_dsp 3.10 clk_afe 3.35 pclk 2.87}
+# mean of 3.09 ns on clk_afe and 3.57 ns on pclk after extraction.
+set targets {clk_dsp 3.25 clk_afe 3.35 pclk 2.87}
 set tolerance 0.1
 set coarse sky130_fd_sc_hd__clkdlybuf4s50_2
 set fine sky130_fd_sc_hd__clkbuf_2
