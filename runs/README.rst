@@ -484,6 +484,17 @@ count standard cells without taps and macros.
      - 104,946 placed, taps and diodes included
      - 49.30%
      - release.rst
+   * - R8
+     - 241cc61 (as C17, clk_dsp padded to 3.10 ns), make signoff from a clean clone, 6 threads
+     - GDS, sign-off S13, project scripts
+     - +0.158 extracted
+     - 0.00
+     - +0.026 at ff
+     - 0
+     - 0
+     - 104,974 placed, taps and diodes included
+     - 49.33%
+     - release.rst
 
 From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
 use placement parasitics and rows G the global routes' estimates. C1 and C3 ran on earlier

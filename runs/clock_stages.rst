@@ -226,4 +226,8 @@ the last global-route repair is 0.1 ns worse than G7's (-0.406 at u_lane_0_h.ter
 scheduled lane_products group); R6 gained 0.54 ns from its global-route estimate to sign-off.
 
 Release runs R7 (commit 8c76b0f, the tree of C15) and R8 (commit 241cc61, the tree of C17 with
-the lower padding) are recorded in runs/release.rst.
+the lower padding) are recorded in runs/release.rst. Extracted, R7 passes every insertion window
+and the 4.0 ns ceiling but leaves 76 flops outside the band and u_lms_v at 0.483 ns; R8 closes
+u_lms_v (0.198 ns) and has 36 flops outside the band, but its lower padding puts clk_dsp's
+pass-through registers (2.907 ns) and pclk's port registers (2.887 ns) below the window. R7 is
+the release.

@@ -124,5 +124,48 @@ energy registers and u_lms_v's p1_rdata captures south of the macro, which hang 
 global-route estimate of trial G7 (3.570 to 3.647 ns), and u_lms_v's spread from 0.410 to 0.483.
 Setup at ss is 0.18 ns lower than R6's; hold at ff is 0.005 ns lower.
 
-Release run R8 (commit 241cc61) builds the tree of trial C17, which moves those far bottom parts,
-with clk_dsp padded to 3.10 ns; its figures follow below once it has run.
+Release run R8
+--------------
+
+R8 is one `make signoff THREADS=6 CLOCK_THREADS=6 SIGNOFF_FLAGS=--record` from a clean clone of
+commit 241cc61, run beside R7 with 6 threads, 7,501 s in all. Its flow is R7's with the tree of
+trial C17 (each part of a bottom stage whose own centre lies more than 250 um from the stage's
+centre gets its buffer there, and parts' loads count the wire from the stage's centre) and the
+clk_dsp root padded to 3.10 ns in place of 3.25. Its own sign-off, S13, failed only on the clocks
+row of that commit's pending list, with every clock item passed (clock-pin slew 143.7 ps at tt at
+most). Sign-off's figures: setup +0.158 ns at ss (func), hold +0.205 at ss and +0.026 at ff (shift),
+TNS 0, power 110.6 mW, IR drop 6.16 mV, 104,974 placed cells.
+
+make check-clocks on R8 with S13's parasitics, ss_100C_1v60:
+
+.. code-block:: text
+
+     clk_dsp unscheduled flops              5201    2.867    3.079    3.431
+     clk_dsp port registers                  262    2.907    3.121    3.210
+     clk_dsp pass-through flops               65    2.907    2.984    3.084
+     clk_afe port registers                   80    3.082    3.187    3.252
+     pclk port registers                     132    2.887    3.036    3.123
+     u_lms_v.u_sram and captures              34    2.968    3.081    3.166
+   FAIL clk_dsp port registers and pass-through flops within 3.0 to 3.5 ns: 47 outside, worst txf_out_data[34]$_DFF_P_/CLK at 2.907
+   FAIL pclk port registers within 3.0 to 3.5 ns: 45 outside, worst u_apb.delay_pending[11]$_DFFE_PN0P_/CLK at 2.887
+   FAIL clk_dsp unscheduled flops within 0.3 ns of their mean 3.079: 36 outside, worst u_tracker3.energy_sum[7]$_DFFE_PN0P_/CLK at 3.431
+   PASS u_delay0.u_sram.u_macro clock pins and 40 captures within 0.3 ns of each other (spread 0.255)
+   PASS u_delay1.u_sram.u_macro clock pins and 40 captures within 0.3 ns of each other (spread 0.150)
+   PASS u_delay2.u_sram.u_macro clock pins and 40 captures within 0.3 ns of each other (spread 0.130)
+   PASS u_delay3.u_sram.u_macro clock pins and 40 captures within 0.3 ns of each other (spread 0.136)
+   PASS u_lms_h.u_sram.u_macro clock pins and 32 captures within 0.3 ns of each other (spread 0.080)
+   PASS u_lms_v.u_sram.u_macro clock pins and 32 captures within 0.3 ns of each other (spread 0.198)
+   PASS no sink above 4.0 ns (latest 3.431 ns of 6548)
+   PASS group lane_products achieved 0.246 against planned 0.200 ns
+   clock_skew ff_n40C_1v95: PASS
+
+The far parts closed the u_lms_v group (0.198 ns against R7's 0.483) and halved the skew outliers
+(36 against 76), but the lower padding put clk_dsp's pass-through registers and pclk's port
+registers below the window. The padding was set from trial G9 and R6's extraction offsets, which
+R8 did not follow: from global route to extraction its clk_dsp port registers moved from 2.876 to
+2.907 ns at the early end and from 3.264 to 3.210 at the late end, and pclk's from 2.996 to 2.887.
+With C15's padding (trial G9, the same tree padded to 3.25 ns) the clk_dsp port registers reached
+3.510 at global route, so by R8's offsets they would lie at about 3.14 to 3.46 ns extracted, while
+pclk's, padded as in R8, would stay near 2.9 ns. pclk's target (2.87 ns at the tree stage) and the
+skew tail (u_tracker3's energy registers, 0.07 ns later extracted than at global route) remain for
+the next attempt. R7 stays the release, and the flow on main is R7's (commit 3d67214).

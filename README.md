@@ -89,7 +89,7 @@ SIGNOFF PASS counts as signed off.
 | Sign-off lock, design, size, bench, coverage, mutants | Pass. Coverage 99.7% of lines and 98.6% of branches; mutants 28 of 30 and 17 of 20 in control, the five survivors explained in tb/README.rst |
 | Four-state check | Pass (tests/fourstate, R7) |
 | Scan chains and shift mode | Eight chains, 257 to 921 flops, every scan port buffered. The scan shift simulation passes on R7. Shift holds scan_en and test_mode at 1 (design review R8) |
-| Clock tree and skew schedule | The project's own tree in quarters (runs/clock_tree_quarters.rst), with clkbuf_16 side by side on every stage over 0.15 pF and leaves of at most 250 um (runs/clock_stages.rst); each SRAM clock pin has a sized buffer of its own that is a leaf of the tree, and clock-gate clones drive at most 12 registers (runs/clock_leaves.rst). Sign-off's clock items pass (S12). Insertion windows of all three clocks, clk_afe and pclk skew, the schedule and the 4.0 ns ceiling pass; 76 clk_dsp skew outliers and the u_lms_v SRAM group at ss are open (make check-clocks, R7) |
+| Clock tree and skew schedule | The project's own tree in quarters (runs/clock_tree_quarters.rst), with clkbuf_16 side by side on every stage over 0.15 pF and leaves of at most 250 um (runs/clock_stages.rst); each SRAM clock pin has a sized buffer of its own that is a leaf of the tree, and clock-gate clones drive at most 12 registers (runs/clock_leaves.rst). Sign-off's clock items pass (S12). Insertion windows of all three clocks, clk_afe and pclk skew, the schedule and the 4.0 ns ceiling pass; 76 clk_dsp skew outliers and the u_lms_v SRAM group at ss are open (make check-clocks, R7). Run R8 (far bottom parts at their own centre) closed u_lms_v at 0.198 ns and had 36 outliers, but its lower padding put two windows below 3.0 ns, so R7 stays the release (runs/release.rst) |
 | SRAM pins, antennas, electrical | Buffers at the SRAM inputs and far outputs before global routing, and a repair with a 30% slew margin after the diodes (runs/sram_pins.rst, runs/release.rst): antennas, slew and capacitance pass (S12) |
 | Routing, GDS | Done (R7): no DRC, no overflow, no antenna net |
 | Full sign-off in both modes | S12 on R7: SIGNOFF PASS, 28 checks passed (runs/release.rst) |
