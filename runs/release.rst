@@ -169,3 +169,26 @@ With C15's padding (trial G9, the same tree padded to 3.25 ns) the clk_dsp port 
 pclk's, padded as in R8, would stay near 2.9 ns. pclk's target (2.87 ns at the tree stage) and the
 skew tail (u_tracker3's energy registers, 0.07 ns later extracted than at global route) remain for
 the next attempt. R7 stays the release, and the flow on main is R7's (commit 3d67214).
+
+The ends of R8's range, ss_100C_1v60 with S13's parasitics (report_checks -format
+full_clock_expanded, clock paths only):
+
+.. code-block:: text
+
+   latest, u_tracker3.energy_sum[7] (3.431 ns):
+     11  0.371  0.569  0.501  ^ clk_dsp_trunk27495/X (clkbuf_16)
+      3  0.147  0.248  0.560  ^ clk_dsp_tree_0/X
+      3  0.098  0.174  0.372  ^ clk_dsp_tree_3_2/X
+      4  0.219  0.338  0.406  ^ clk_dsp_tree_3_2_0/X
+     11  0.139  0.234  0.479  ^ clk_dsp_tree_3_2_3_0/X
+      5  0.037  0.199  0.446  ^ _173150__split_6/GCLK (sdlclkp_4)
+   earliest port register, txf_out_data[34] (2.907 ns):
+      2  0.169  0.278  0.580  ^ clk_dsp_tree_6/X
+      3  0.073  0.140  0.359  ^ clk_dsp_tree_1_2/X
+      5  0.106  0.185  0.332  ^ clk_dsp_tree_1_1_3/X
+      5  0.090  0.163  0.337  ^ clk_dsp_tree_1_1_2_0/X
+      5  0.030  0.080  0.264  ^ clk_dsp_leaf_167/X (clkbuf_16)
+
+The late end is a clock-gate clone (0.45 ns, against 0.26 to 0.35 ns for a clkbuf_16 leaf) below a
+stage that drives 0.219 pF extracted, although the tree builder's estimate held each part of that
+stage to 0.15 pF. The early end is a leaf on light stages all the way down.
