@@ -473,6 +473,28 @@ count standard cells without taps and macros.
      - not counted
      -
      - clock_stages.rst
+   * - C18
+     - as C17, pclk padded to 3.02 ns (after R8)
+     - Clock tree
+     - +0.01
+     - 0.00
+     - +0.05 at ff
+     -
+     -
+     - not counted
+     -
+     - clock_stages.rst
+   * - G10
+     - as C18
+     - Global route
+     - -0.406
+     - -61.3
+     - +0.066 at ff
+     - 0
+     -
+     - not counted
+     -
+     - clock_stages.rst
    * - R7
      - 8c76b0f (as C15), make signoff from a clean clone
      - GDS, sign-off S11 and S12, project scripts

@@ -231,3 +231,30 @@ and the 4.0 ns ceiling but leaves 76 flops outside the band and u_lms_v at 0.483
 u_lms_v (0.198 ns) and has 36 flops outside the band, but its lower padding puts clk_dsp's
 pass-through registers (2.907 ns) and pclk's port registers (2.887 ns) below the window. R7 is
 the release.
+
+Trial C18 (after R8)
+--------------------
+
+C18 is C17 with pclk padded one step further (target 3.02 ns at the tree stage in place of 2.87),
+on R6's placement with 6 threads, to see where the pclk port registers land before the next
+release. Its clk_dsp tree and padding are those of C17, and its global route G10 repeats G9's
+clk_dsp figures exactly. make check-clocks with CLOCK_PARASITICS=global_routing on G10:
+
+.. code-block:: text
+
+     clk_dsp unscheduled flops              5201    3.113    3.329    3.596
+     clk_dsp port registers                  262    3.113    3.388    3.510
+     clk_afe port registers                   80    3.290    3.389    3.437
+     pclk port registers                     132    3.194    3.327    3.409
+     u_lms_v.u_sram and captures              34    3.227    3.366    3.455
+   FAIL clk_dsp port registers and pass-through flops within 3.0 to 3.5 ns: 56 outside, worst u_axis.slots[0][23]$_DFFE_PP_/CLK at 3.510
+   PASS pclk port registers within 3.0 to 3.5 ns
+   PASS clk_dsp unscheduled flops within 0.3 ns of their mean 3.329
+   PASS u_lms_v.u_sram.u_macro clock pins and 32 captures within 0.3 ns of each other (spread 0.228)
+   PASS no sink above 4.0 ns (latest 3.722 ns of 6548)
+
+R8 moved pclk's port registers 0.11 ns earlier from global route to extraction, and clk_dsp's late
+end 0.05 ns earlier; by those offsets C18's padding would put both windows inside 3.0 to 3.5 ns
+after extraction. The band of the unscheduled flops, which extraction widened by 0.07 ns in R8,
+is the item that C18 leaves as it was. C18 is not a release: it has not been built from a clean
+checkout, routed or extracted.
