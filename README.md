@@ -89,11 +89,11 @@ SIGNOFF PASS counts as signed off.
 | Sign-off lock, design, size, bench, coverage, mutants | Pass. Coverage 99.7% of lines and 98.6% of branches; mutants 28 of 30 and 17 of 20 in control, the five survivors explained in tb/README.rst |
 | Four-state check | Pass (tests/fourstate, R7) |
 | Scan chains and shift mode | Eight chains, 257 to 921 flops, every scan port buffered. The scan shift simulation passes on R7. Shift holds scan_en and test_mode at 1 (design review R8) |
-| Clock tree and skew schedule | The project's own tree in quarters (runs/clock_tree_quarters.rst), with clkbuf_16 side by side on every stage over 0.15 pF and leaves of at most 250 um (runs/clock_stages.rst); each SRAM clock pin has a sized buffer of its own that is a leaf of the tree, and clock-gate clones drive at most 12 registers (runs/clock_leaves.rst). Sign-off's clock items pass (S12). Insertion windows of all three clocks, clk_afe and pclk skew, the schedule and the 4.0 ns ceiling pass; 76 clk_dsp skew outliers and the u_lms_v SRAM group at ss are open (make check-clocks, R7). Run R8 (far bottom parts at their own centre) closed u_lms_v at 0.198 ns and had 36 outliers, but its lower padding put two windows below 3.0 ns, so R7 stays the release (runs/release.rst) |
+| Clock tree and skew schedule | The project's own tree in quarters (runs/clock_tree_quarters.rst), with clkbuf_16 side by side on every stage over 0.15 pF and leaves of at most 250 um (runs/clock_stages.rst); each SRAM clock pin has a sized buffer of its own that is a leaf of the tree, and clock-gate clones drive at most 12 registers (runs/clock_leaves.rst). Sign-off's clock items pass (S12). Insertion windows of all three clocks, clk_afe and pclk skew, the schedule and the 4.0 ns ceiling pass; 76 clk_dsp skew outliers and the u_lms_v SRAM group at ss are open (make check-clocks, R7): the late end is clock-gate clones below a heavy stage, and u_lms_v's latest captures hang on a bottom stage 430 um away across the macro. Run R8 (far bottom parts at their own centre) closed u_lms_v at 0.198 ns and had 36 outliers, but its lower padding put two windows below 3.0 ns, so R7 stays the release (runs/release.rst) |
 | SRAM pins, antennas, electrical | Buffers at the SRAM inputs and far outputs before global routing, and a repair with a 30% slew margin after the diodes (runs/sram_pins.rst, runs/release.rst): antennas, slew and capacitance pass (S12) |
 | Routing, GDS | Done (R7): no DRC, no overflow, no antenna net |
 | Full sign-off in both modes | S12 on R7: SIGNOFF PASS, 28 checks passed (runs/release.rst) |
-| ECO round after routing | Not in make, and R7 leaves it nothing to fix (S12 passes with no violation). The router stops on its own routed wires (DRT-1010), or, with those nets unrouted, does not converge around the kept wires; as a full reroute (E5 on a copy of R5, 57 minutes) the round took the slew misses from 115 pins to 6 but raised the clock-pin slew to 168.2 ps (runs/eco.rst) |
+| ECO round after routing | Not in make (signoff/pending, eco_stage), and R7 leaves it nothing to fix (S12 passes with no violation). The router stops on its own routed wires (DRT-1010), or, with those nets unrouted, does not converge around the kept wires; as a full reroute (E5 on a copy of R5, 57 minutes) the round took the slew misses from 115 pins to 6 but raised the clock-pin slew to 168.2 ps (runs/eco.rst) |
 | Hand-off views | make handoff built and checked on R7 with S12's parasitics (doc/integration.rst) |
 | Outline | Die 2305.98 x 1735.36 um (4,001,705 um2, aspect 1.3288), core 2285.74 x 1713.60 um; the locked goals pass |
 
