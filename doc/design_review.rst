@@ -107,10 +107,20 @@ none) and the test or run that covers it. Bench runs are named as in tb/README.r
      - Feed points at the met5 strap ends on the west and east edges, given to sign-off as sources.
      - Sign-off ir with those sources
    * - R14
-     - Skew stated as a 0.6 ns spread, while sign-off holds port registers within 0.3 ns of the mean.
+     - (Amended after release run R8.) The plan stated the skew as a 0.6 ns spread, while sign-off
+       holds the registers on port paths near their mean. The first fix applied a band of plus or
+       minus 0.3 ns about the mean to every unscheduled flop, which is stricter than the
+       requirements' skew of 0.6 ns, the spread from the earliest to the latest sink. In run R8 the
+       unscheduled clk_dsp flops lay between 2.867 and 3.431 ns at the slow corner (a skew of
+       0.563 ns) while 36 of them were outside the band.
      - Minor
-     - Stated as the mean plus or minus 0.3 ns.
-     - Sign-off clocks check and the project's insertion and skew script
+     - For each clock, the port registers (with the pass-through flops on clk_dsp) and all
+       unscheduled flops together with them are each held to a skew of at most 0.6 ns, latest
+       minus earliest sink, at the slow and the fast corner. The mean and the count outside the
+       band are reported as figures only. Sign-off's clocks check still holds the port-path
+       registers near their mean.
+     - make check-clocks at both corners, seen to fail on release run R7 (clk_dsp 0.633 ns at the
+       slow corner, run record Clock skew measured as a spread), and sign-off's clocks check
    * - S1
      - The clearing sweep after reset lets the FIFOs fill before the first frame, so they run at
        their limit and later clk_afe wander drops a single sample, which moves every window by half

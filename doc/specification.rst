@@ -520,11 +520,20 @@ Clock tree and skew
 
 clk_dsp enters on the east edge at the centre band's height and its trunk runs west along the
 centre band. Port registers and pass-through flops must see 3.0 to 3.5 ns of insertion delay at the
-slow corner, and they and every other unscheduled flop of the clock lie within 0.3 ns of their mean
-arrival. The clk_afe and pclk port registers are held to the same window. Each SRAM's clock pins and
-its capture registers form one sink group. Scheduled groups take one planned offset each, at most
-about 0.8 ns at the slow corner, and no sink is later than 4.0 ns. The lane accumulators get no
-offset.
+slow corner. Their skew, the spread from the earliest to the latest sink, is at most 0.6 ns, and so
+is the skew of all unscheduled flops of the clock taken together with them. The clk_afe and pclk
+port registers are held to the same window and to the same two skews within their clocks. Both skews
+are judged at the slow and the fast corner. The mean of each set and the number of its sinks more
+than 0.3 ns from that mean are reported as figures only, because such a band is stricter than the
+0.6 ns skew that the requirements set. Sign-off's clocks check holds the registers on port paths
+near their mean.
+
+Each SRAM's clock pins and its capture registers form one sink group, planned at 0 ns, whose sinks
+lie within 0.3 ns of each other. Its captures count among the unscheduled flops. Scheduled groups
+take one planned offset each, at most about 0.8 ns at the slow corner, and no sink is later than
+4.0 ns. The offset of a group is its mean latency minus the mean of the unscheduled flops of its
+clock. The project's clock check (make check-clocks) reports every group's planned and achieved
+offset at both corners. The lane accumulators get no offset.
 
 The tree is the project's own (flow/clock_tree.tcl). A clkbuf_16 leaf drives each compact group of
 free registers (at most 0.1 pF, 40 registers and 250 um half-perimeter, for the clock pin slew limit
@@ -542,6 +551,12 @@ kept to as few stages as reach the whole die: a binary tree needs two stages whe
 needs one. A stage whose load passes 0.15 pF is driven by two or more clkbuf_16 side by side at
 its centre, each driving one part of the stage's loads, so that no buffer drives the 0.25 to
 0.39 pF that held R6's stages at 0.6 to 0.8 ns with 0.45 to 0.6 ns of slew.
+At the bottom stage, a part whose own centre lies more than 250 um from the stage's centre gets its
+buffer there instead. This keeps the capture leaves of an SRAM on the far side of the macro from
+hanging on a stage 430 um away, which spread u_lms_v's group over 0.48 ns in release run R7. Each
+load that the builder weighs counts its pins, its wire at 0.194 fF/um and, when the driver and a
+pin lie on opposite sides of a macro, the way round it. The wire figure is fitted to the slow-corner
+extraction of release run R8 (met3 0.220, met4 0.156 fF/um).
 
 The latency budget of clk_dsp at the slow corner, from the clock-tree stage with placement
 parasitics (trial C15 in the runs record Buffers side by side on the heavy stages of the clock
@@ -586,8 +601,40 @@ SRAM clock buffer is sized (clkbuf_16, 8 or 4, with a clkbuf_2 ahead where the p
 capture leaf instead, as in release run R5, the buffer's branch to the macro loaded that net and
 the whole tree came out 0.12 ns later after extraction. Early leaves are delayed towards the late
 tenth of the registers, the roots of all three clocks are padded up to the planned mean with delay
-cells beside the port, and the scheduled groups get their buffers on their leaf nets. The lane
-working copies have one ``clock_gate`` for each slot, so no register sits behind two gates.
+cells beside the port, and the scheduled groups get their buffers on their leaf nets.
+
+Each root is padded to a planned mean insertion at the tree stage, from a coarse delay cell,
+clkbuf_2 cells while a whole one fits, and one last buffer sized between clkbuf_1 and clkbuf_16 to
+land nearest the target. The targets put the centre of each clock's window of port registers near
+3.25 ns after extraction. They assume the place of that window against the mean at the tree stage that trials C19 and C20
+showed at global route, moved by the shift from global route to extraction of release run R8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target at the tree stage
+     - Window after extraction, from that mean
+     - Window aimed at
+     - Margin inside 3.0 to 3.5 ns
+   * - clk_dsp
+     - 3.29 ns
+     - -0.19 to +0.10 ns
+     - 3.10 to 3.39 ns
+     - 0.10 and 0.11 ns
+   * - clk_afe
+     - 3.39 ns
+     - -0.26 to -0.01 ns
+     - 3.13 to 3.38 ns
+     - 0.13 and 0.12 ns
+   * - pclk
+     - 3.01 ns
+     - +0.14 to +0.35 ns
+     - 3.15 to 3.36 ns
+     - 0.15 and 0.14 ns
+
+The lane working copies have one ``clock_gate`` for each slot, so no register sits behind two
+gates.
 
 Timing budgets at the slow corner
 ---------------------------------
@@ -611,5 +658,5 @@ corner. Figures that rest on it are estimates.
    * - Stream output
      - 13.333 - 5.3 - 0.4 = 7.6 ns
    * - Sample bus capture
-     - setup 80 - 36 - 1.6 = 42.4 ns. Hold needs about 0.7 ns of added delay against 3.0 to 3.5 ns
-       of insertion.
+     - setup 66.667 - 36 - 1.6 = 29.07 ns at F = 10. Hold needs about 0.7 ns of added delay against
+       3.0 to 3.5 ns of insertion.

@@ -34,8 +34,12 @@ namespace eval clock_tree {
     # came out 0.15 ns later at the tree stage (trial C14).
     variable stage_limit 0.150
     variable buffer sky130_fd_sc_hd__clkbuf_16
-    # Wire capacitance of the clock layers (pF/um)
-    variable wire_cap 0.0002
+    # Wire capacitance of the clock layers (pF/um), fitted to the slow-corner
+    # extraction of release run R8: 0.194 fF per routed um on the stage nets
+    # (met3 0.220, met4 0.156). The stage nets that came out heaviest were
+    # long rather than dense: one ran 1,076 um around u_lms_v where the box
+    # model gave 610 um, so a load now also counts the way round a macro.
+    variable wire_cap 0.000194
     # Nets of the tree, which the stock builder must leave alone
     variable skip_nets {}
 
@@ -51,32 +55,59 @@ namespace eval clock_tree {
             [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
     }
 
+    # Extra wire (um) from a driver to a load on the far side of a macro, when
+    # both lie within the macro's width or height and the route must go round
+    proc detour {from to} {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set longest 0
+        foreach box [keepouts] {
+            lassign $box x_low x_high y_low y_high
+            set extra 0
+            if {min($y0, $y1) < $y_low && max($y0, $y1) > $y_high &&
+                    min($x0, $x1) > $x_low && max($x0, $x1) < $x_high} {
+                set extra [expr {2 * min(min($x0, $x1) - $x_low, $x_high - max($x0, $x1))}]
+            } elseif {min($x0, $x1) < $x_low && max($x0, $x1) > $x_high &&
+                    min($y0, $y1) > $y_low && max($y0, $y1) < $y_high} {
+                set extra [expr {2 * min(min($y0, $y1) - $y_low, $y_high - max($y0, $y1))}]
+            }
+            set longest [expr {max($longest, $extra)}]
+        }
+        return [microns $longest]
+    }
+
     # Load of a group in pF: its pins and a wire along the longer side of its
     # box with a branch to each pin, which reach a quarter of the shorter side
-    # on average
-    proc load {items} {
+    # on average, and the longest way round a macro from the driver, which
+    # stands at the given place or else at the group's centre
+    proc load {items {driver {}}} {
         variable wire_cap
+        if {![llength $driver]} { set driver [centre $items] }
         set xs [lmap item $items {lindex $item 1}]
         set ys [lmap item $items {lindex $item 2}]
         set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
         set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
         set wire [expr {max($width, $height) + [llength $items] * min($width, $height) / 4.0}]
-        return [expr {[tcl::mathop::+ 0.0 {*}[lmap item $items {lindex $item 3}]] + $wire_cap * $wire}]
+        set round [tcl::mathfunc::max 0.0 {*}[lmap item $items {detour $driver [lrange $item 1 2]}]]
+        return [expr {[tcl::mathop::+ 0.0 {*}[lmap item $items {lindex $item 3}]] + $wire_cap * ($wire + $round)}]
     }
 
     # Cut {item x y cap} entries into groups of at most count entries, the
     # load limit and the span limit (um), halving along the longer side of the
     # box. A cut by count falls where both sides need whole groups, so groups
-    # come out nearly full.
-    proc split_groups {items load_limit count {span_limit 1e9}} {
+    # come out nearly full. With an anchor {x y}, where the groups' drivers
+    # will stand, each group's load and span count the wire from there.
+    proc split_groups {items load_limit count {span_limit 1e9} {anchor {}}} {
         set done {}
         set pending [list $items]
         while {[llength $pending]} {
             set items [lindex $pending end]
             set pending [lrange $pending 0 end-1]
             set size [llength $items]
-            if {$size <= 1 || ($size <= $count && [load $items] <= $load_limit &&
-                    [span $items] <= $span_limit)} {
+            set measured $items
+            if {[llength $anchor]} { lappend measured [list {} {*}$anchor 0.0] }
+            if {$size <= 1 || ($size <= $count && [load $measured $anchor] <= $load_limit &&
+                    [span $measured] <= $span_limit)} {
                 lappend done $items
                 continue
             }
@@ -148,9 +179,10 @@ namespace eval clock_tree {
         }
     }
 
-    # Drive each group from a new clock buffer at its centre, or at the given
-    # location, and return the buffers' inputs as {iterm x y} entries
-    proc drive_groups {groups prefix {location {}}} {
+    # Drive each group from a new clock buffer at its centre, or at the
+    # location given for it, and return the buffers' inputs as {iterm x y}
+    # entries
+    proc drive_groups {groups prefix {locations {}}} {
         variable buffer
         variable skip_nets
         set block [ord::get_db_block]
@@ -161,8 +193,8 @@ namespace eval clock_tree {
         foreach group $groups {
             set name "${prefix}_$index"
             set driver [odb::dbInst_create $block $master $name]
-            if {[llength $location]} {
-                lassign $location x y
+            if {[llength $locations]} {
+                lassign [lindex $locations $index] x y
             } else {
                 lassign [centre $group] x y
             }
@@ -232,20 +264,42 @@ namespace eval clock_tree {
     }
 
     # Drive the entries from one buffer at their centre, or from several side
-    # by side there when their load is over the stage limit
-    proc drive_stage {items prefix} {
+    # by side there when their load, with the wire from the centre, is over
+    # the stage limit. At the bottom stage, a part whose own centre lies more
+    # than stage_reach um from the stage's centre gets its buffer at its own
+    # centre: in trials C15 and C16 the bottom stage of a quarter that reached
+    # across u_lms_v stood 430 um north of the macro's capture leaves, right
+    # beside the stage above it, and those captures came out as the latest of
+    # their group (0.41 ns spread at global route; 0.23 in trial C17).
+    variable stage_reach 250
+    proc drive_stage {items prefix {bottom 0}} {
         variable stage_limit
         variable stage_counts
-        set groups [split_groups $items $stage_limit 1e9]
+        variable stage_reach
+        variable far_parts
+        set location [centre $items]
+        set groups [split_groups $items $stage_limit 1e9 1e9 $location]
         dict incr stage_counts [llength $groups]
-        return [drive_groups $groups $prefix [centre $items]]
+        set locations {}
+        foreach group $groups {
+            set own [centre $group]
+            set distance [microns [expr {abs([lindex $own 0] - [lindex $location 0]) +
+                abs([lindex $own 1] - [lindex $location 1])}]]
+            if {$bottom && $distance > $stage_reach} {
+                lappend locations $own
+                incr far_parts
+            } else {
+                lappend locations $location
+            }
+        }
+        return [drive_groups $groups $prefix $locations]
     }
 
     # Drive the entries through depth stages of quarters, and return the
     # inputs of the stage at the top
     proc quarters {items depth prefix} {
         if {$depth == 0} {
-            return [drive_stage $items $prefix]
+            return [drive_stage $items $prefix 1]
         }
         set children {}
         set index 0
@@ -298,12 +352,14 @@ namespace eval clock_tree {
         set depth 0
         while {[llength $items] > $branch_loads * (4 ** $depth)} { incr depth }
         variable stage_counts [dict create]
+        variable far_parts 0
         set roots [lmap input [quarters $items $depth "${clock}_tree"] {lindex $input 0}]
         set level [expr {$depth + 2}]
         puts "Clock: $clock has [llength $items] leaves and gates below $depth stages of quarters and the root"
         dict for {count stages} [lsort -stride 2 -integer $stage_counts] {
             puts "Clock: $clock has $stages stages driven by $count buffers side by side"
         }
+        puts "Clock: $clock has $far_parts parts of stages driven from their own centre"
 
         # Feed the root from the port
         foreach root $roots { $root connect $root_net }

@@ -123,19 +123,68 @@ proc balance_sram_groups {corner} {
     }
 }
 
-# Pad each root with delay cells beside its port, up to the planned mean
-# insertion of the neighbours' trees. A coarse cell closes most of the gap and
-# a clock buffer trims the rest. A root already above the target keeps its
-# natural insertion. The targets aim at 3.25 ns in the extracted layout: R3
-# padded both clocks to 3.19 ns here, and its port registers came out at a
-# mean of 3.09 ns on clk_afe and 3.57 ns on pclk after extraction.
-set targets {clk_dsp 3.25 clk_afe 3.35 pclk 2.87}
-set tolerance 0.1
+# Pad each root with delay cells beside its port, up to a planned mean
+# insertion at the slow corner with placement parasitics. A coarse cell closes
+# most of the gap, clock buffers follow while a whole one fits, and a last
+# buffer is sized to land nearest the target. With whole clkbuf_2 steps of
+# 0.15 ns the mean came to rest up to 0.1 ns short, which was too coarse for
+# a 3.0 to 3.5 ns window that the port registers fill to 0.3 ns or more.
+# Each target puts its window's centre near 3.25 ns after extraction. The
+# window's place against the mean here comes from trials C19 and C20 at
+# global route and from release run R8's shift from global route to
+# extraction: clk_dsp -0.19 to +0.10 ns, clk_afe -0.26 to -0.01, pclk +0.14
+# to +0.35 (see the specification's latency budget).
+set targets {clk_dsp 3.29 clk_afe 3.39 pclk 3.01}
 set coarse sky130_fd_sc_hd__clkdlybuf4s50_2
 set fine sky130_fd_sc_hd__clkbuf_2
+set fine_step 0.15
+set trim_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set step 15.0
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign [clock_report::core_centre] centre_x centre_y
+
+proc add_pad {bterm cell name x y} {
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -location [list $x $y] \
+        -buffer_name $name -net_name "${name}_net"
+    return [[lindex [[$bterm getNet] getITerms] 0] getInst]
+}
+
+# Size a pad to each trim cell in turn and keep the one nearest the target,
+# or take it out again when none comes nearer than the mean without it
+proc trim_pad {clock pad target mean sizes} {
+    set best ""
+    set best_error [expr {$target - $mean}]
+    set tried {}
+    foreach size $sizes {
+        replace_cell [$pad getName] $size
+        foreach net [get_nets -of_objects [get_cells [$pad getName]]] { est::estimate_parasitic_net $net }
+        set error [expr {$target - [clock_report::mean_latency $clock slow]}]
+        lappend tried [format "%s %+.3f" [string map {sky130_fd_sc_hd__ {}} $size] $error]
+        if {abs($error) < abs($best_error)} {
+            set best $size
+            set best_error $error
+        }
+    }
+    puts "Clock: $clock trim pad against the target, [join $tried {, }] ns"
+    if {$best eq ""} {
+        set input [[$pad findITerm A] getNet]
+        set output [[$pad findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $pad} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        return ""
+    }
+    replace_cell [$pad getName] $best
+    foreach net [get_nets -of_objects [get_cells [$pad getName]]] { est::estimate_parasitic_net $net }
+    return $pad
+}
+
 foreach clock {clk_dsp clk_afe pclk} {
     set bterm [$block findBTerm $clock]
     lassign [clock_report::pin_location $bterm] pin_x pin_y
@@ -155,15 +204,19 @@ foreach clock {clk_dsp clk_afe pclk} {
     set mean [clock_report::mean_latency $clock slow]
     puts [format "Clock: %s mean insertion %.3f ns at slow with the trunk buffer" $clock $mean]
     set target [dict get $targets $clock]
-    while {$target - $mean > $tolerance && [llength $pads] < 24} {
+    while {$target - $mean > $fine_step && [llength $pads] < 24} {
         set cell [expr {$target - $mean > 1.4 ? $coarse : $fine}]
-        set name "${clock}_pad_[llength $pads]"
-        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -location [list $pin_x $pin_y] \
-            -buffer_name $name -net_name "${name}_net"
-        foreach iterm [[$bterm getNet] getITerms] { lappend pads [$iterm getInst] }
+        lappend pads [add_pad $bterm $cell "${clock}_pad_[llength $pads]" $pin_x $pin_y]
         set mean [clock_report::mean_latency $clock slow]
         puts [format "Clock: %s after %s, mean %.3f ns" $clock $cell $mean]
     }
+
+    # Trim the rest with one sized buffer
+    set pad [add_pad $bterm $fine "${clock}_pad_[llength $pads]" $pin_x $pin_y]
+    set pad [trim_pad $clock $pad $target $mean $trim_sizes]
+    if {$pad ne ""} { lappend pads $pad }
+    set mean [clock_report::mean_latency $clock slow]
+    puts [format "Clock: %s padded with %d cells, mean %.3f ns against %.3f" $clock [expr {[llength $pads] - 1}] $mean $target]
 
     # Space the trunk buffer and delay cells from the port inward, the last inserted nearest the port
     set count [llength $pads]
@@ -203,7 +256,7 @@ global_connect
 # the resizer drops the parasitics of its nets, so they are estimated again
 # after each swap, and the resizer's next command would stop with EST-0104:
 # this comes after the last repair.
-set sram_clock_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+set ::sram_clock_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 proc size_sram_clock_buffer {buffer pin median sizes} {
     set best ""
     set tried {}
@@ -222,29 +275,33 @@ proc size_sram_clock_buffer {buffer pin median sizes} {
     puts "Clock: $pin against the middle of its captures, [join $tried {, }] ns"
     return [list $best $best_error]
 }
-foreach entry $::sram_clock_pins {
-    lassign $entry name pin captures
-    set label "[string map {. _} $name]_${pin}_clkbuf"
-    set buffer [$block findInst $label]
-    set times [lsort -real [lmap capture $captures {clock_report::pin_latency "$capture/CLK" clk_dsp slow}]]
-    set median [expr {([lindex $times 0] + [lindex $times end]) / 2.0}]
-    lassign [size_sram_clock_buffer $buffer $name/$pin $median $sram_clock_sizes] size error
-    if {$error < -0.1} {
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] "${label}_delay"]
-        $delay setLocation {*}[$buffer getLocation]
-        $delay setPlacementStatus PLACED
-        [$delay findITerm A] connect [[$buffer findITerm A] getNet]
-        set net [odb::dbNet_create $block "${label}_delay_net"]
-        $net setSigType CLOCK
-        [$delay findITerm X] connect $net
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $net
-        global_connect
-        estimate_parasitics -placement
-        lassign [size_sram_clock_buffer $buffer $name/$pin $median $sram_clock_sizes] size error
+proc size_sram_clocks {pass parasitics} {
+    set block [ord::get_db_block]
+    foreach entry $::sram_clock_pins {
+        lassign $entry name pin captures
+        set label "[string map {. _} $name]_${pin}_clkbuf"
+        set buffer [$block findInst $label]
+        set times [lsort -real [lmap capture $captures {clock_report::pin_latency "$capture/CLK" clk_dsp slow}]]
+        set median [expr {([lindex $times 0] + [lindex $times end]) / 2.0}]
+        lassign [size_sram_clock_buffer $buffer $name/$pin $median $::sram_clock_sizes] size error
+        if {$error < -0.1} {
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] "${label}_delay$pass"]
+            $delay setLocation {*}[$buffer getLocation]
+            $delay setPlacementStatus PLACED
+            [$delay findITerm A] connect [[$buffer findITerm A] getNet]
+            set net [odb::dbNet_create $block "${label}_delay${pass}_net"]
+            $net setSigType CLOCK
+            [$delay findITerm X] connect $net
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $net
+            global_connect
+            estimate_parasitics -$parasitics
+            lassign [size_sram_clock_buffer $buffer $name/$pin $median $::sram_clock_sizes] size error
+        }
+        puts [format "Clock: %s/%s on %s, %+.3f ns from the middle of its captures" $name $pin $size $error]
     }
-    puts [format "Clock: %s/%s on %s, %+.3f ns from the middle of its captures" $name $pin $size $error]
 }
+size_sram_clocks "" placement
 
 detailed_placement
 check_placement -verbose

@@ -35,6 +35,11 @@ proc show {label values} {
     puts [format "  %-36s %6d %8.3f %8.3f %8.3f" $label $count $low $mean $high]
 }
 
+# Format a value without a sign on zero
+proc offset_text {value pattern} {
+    return [format $pattern [expr {abs($value) < 0.0005 ? 0.0 : $value}]]
+}
+
 proc instance_of {pin_name} {
     return [regsub {/[^/]+$} $pin_name {}]
 }
@@ -370,18 +375,46 @@ if {$role eq "slow"} {
     puts "Insertion window of $window_low to $window_high ns is judged at the slow corner only"
 }
 
-# Skew about the mean
-set skew 0.3
-set mean [dict get $base clk_dsp]
-lassign [outside $latency [dict get $unscheduled clk_dsp] [expr {$mean - $skew}] [expr {$mean + $skew}]] count worst
-result [format "clk_dsp unscheduled flops within %.1f ns of their mean %.3f" $skew $mean] \
-    [expr {$count == 0}] "$count outside, worst $worst"
-foreach clock {clk_afe pclk} {
-    set pins [dict get $port_pins $clock]
+# Skew of each clock, earliest to latest sink
+# Judge the spread of the port registers (with the pass-through flops on
+# clk_dsp) and of every unscheduled flop with them. The band of 0.3 ns about
+# the mean is stricter than the 0.6 ns spread, so it is printed as a figure only.
+set skew_limit 0.6
+set band 0.3
+set skew_sets {}
+foreach clock $clocks {
+    set port_set [dict get $port_pins $clock]
+    set port_label "$clock port registers"
+    if {$clock eq "clk_dsp"} {
+        set port_set $fixed
+        set port_label "clk_dsp port registers and pass-through flops"
+    }
+    lappend skew_sets $port_label $port_set
+    lappend skew_sets "$clock unscheduled flops with port registers" \
+        [lsort -unique [concat [dict get $unscheduled $clock] $port_set]]
+}
+puts [format "\nSkew at %s (ns)\n  %-48s %6s %8s %8s %8s %8s %12s" $corner Set Count Earliest Latest Spread Mean \
+    "Outside band"]
+set skew_results {}
+foreach {label pins} $skew_sets {
+    set ordered [lsort -real -index 1 [lmap pin $pins {list $pin [dict get $latency $pin]}]]
+    if {![llength $ordered]} {
+        lappend skew_results [list "$label within $skew_limit ns" 0 "no sinks in the set"]
+        continue
+    }
+    lassign [lindex $ordered 0] first_pin low
+    lassign [lindex $ordered end] last_pin high
     set mean [lindex [spread [latencies_of $latency $pins]] 2]
-    lassign [outside $latency $pins [expr {$mean - $skew}] [expr {$mean + $skew}]] count worst
-    result [format "%s port registers within %.1f ns of their mean %.3f" $clock $skew $mean] \
-        [expr {$count == 0}] "$count outside, worst $worst"
+    set count [lindex [outside $latency $pins [expr {$mean - $band}] [expr {$mean + $band}]] 0]
+    puts [format "  %-48s %6d %8.3f %8.3f %8.3f %8.3f %12d" $label [llength $pins] $low $high \
+        [expr {$high - $low}] $mean $count]
+    lappend skew_results [list [format "%s within %.1f ns, earliest to latest (spread %.3f)" \
+        $label $skew_limit [expr {$high - $low}]] [expr {$high - $low <= $skew_limit + 1e-6}] \
+        [format "earliest %s at %.3f, latest %s at %.3f" $first_pin $low $last_pin $high]]
+}
+puts [format "  Outside band counts the sinks more than %.1f ns from the set's mean (figure only)" $band]
+foreach item $skew_results {
+    result {*}$item
 }
 set lending {}
 foreach pin $fixed {
@@ -391,6 +424,7 @@ result "no port register or pass-through flop in a scheduled group" [expr {![lle
     "[llength $lending], first [lrange $lending 0 1]"
 
 # SRAM clock pins against their captures
+set group_limit 0.3
 dict for {macro pins} $sram_groups {
     lassign [spread [latencies_of $latency $pins]] count low mean high
     set captures [latencies_of $latency [lrange $pins 2 end]]
@@ -398,8 +432,8 @@ dict for {macro pins} $sram_groups {
         {*}[latencies_of $latency [dict get $macro_pins $macro]] \
         [tcl::mathfunc::min {*}$captures] [tcl::mathfunc::max {*}$captures]]
     result [format "%s clock pins and %d captures within %.1f ns of each other (spread %.3f)" \
-        $macro [llength $captures] $skew [expr {$high - $low}]] \
-        [expr {$high - $low <= $skew + 1e-6}] $detail
+        $macro [llength $captures] $group_limit [expr {$high - $low}]] \
+        [expr {$high - $low <= $group_limit + 1e-6}] $detail
 }
 
 # Latest sink
@@ -410,24 +444,50 @@ result [format "no sink above %.1f ns (latest %.3f ns of %d)" $limit $high $sink
     "$count above, worst $worst"
 
 # Achieved against planned offsets
-if {[dict size $schedule]} {
-    puts [format "\nSkew schedule at %s (offset from the unscheduled mean, ns)\n  %-24s %8s %8s %8s  %s" \
-        $corner Group Planned Achieved Error Reason]
-    dict for {group entry} $schedule {
-        lassign $entry planned members reason
-        set group_clocks [lsort -unique [lmap pin $members {dict get $sink_clock $pin}]]
-        if {[llength $group_clocks] != 1} {
-            result "group $group on one clock" 0 "spans [join $group_clocks {, }]"
-            continue
-        }
-        set achieved [expr {[lindex [spread [latencies_of $latency $members]] 2] - [dict get $base $group_clocks]}]
-        set error [expr {$achieved - $planned}]
-        puts [format "  %-24s %8.3f %8.3f %+8.3f  %s" $group $planned $achieved $error $reason]
-        result [format "group %s achieved %.3f against planned %.3f ns" $group $achieved $planned] \
-            [expr {abs($error) <= $skew + 1e-6}] [format "%.3f ns from plan, limit %.1f" $error $skew]
+# Each SRAM group is planned at 0 and held to it like a scheduled group. Its
+# captures stay among the unscheduled flops, so the mean that every offset is
+# taken from includes them.
+set offsets {}
+dict for {group entry} $schedule {
+    lassign $entry planned members
+    lappend offsets [list $group $planned $members 1]
+}
+dict for {macro pins} $sram_groups {
+    lappend offsets [list [regsub {[./]u_macro$} $macro {}] 0.0 $pins 1]
+}
+set width 5
+foreach entry $offsets {
+    set width [expr {max($width, [string length [lindex $entry 0]])}]
+}
+set rule [format "%s  =======  =====  =======  ========  ======  ======" [string repeat = $width]]
+puts [format "\nOffsets at %s, achieved as the group's mean minus its clock's unscheduled mean (ns)\n" $corner]
+puts $rule
+puts [format "%-*s  %-7s  %5s  %7s  %8s  %6s  %6s" $width Group Clock Sinks Planned Achieved Error Spread]
+puts $rule
+set offset_results {}
+foreach entry $offsets {
+    lassign $entry group planned members judged
+    set group_clocks [lsort -unique [lmap pin $members {dict get $sink_clock $pin}]]
+    if {[llength $group_clocks] != 1} {
+        lappend offset_results [list "group $group on one clock" 0 "spans [join $group_clocks {, }]"]
+        continue
     }
-} else {
-    puts "No scheduled groups: every flop is held to the unscheduled window"
+    lassign [spread [latencies_of $latency $members]] count low mean high
+    set achieved [expr {$mean - [dict get $base $group_clocks]}]
+    set error [expr {$achieved - $planned}]
+    puts [format "%-*s  %-7s  %5d  %7.3f  %8s  %6s  %6.3f" $width $group $group_clocks $count $planned \
+        [offset_text $achieved %.3f] [offset_text $error %+.3f] [expr {$high - $low}]]
+    if {$judged} {
+        lappend offset_results [list [format "group %s achieved %.3f against planned %.3f ns" $group $achieved $planned] \
+            [expr {abs($error) <= $group_limit + 1e-6}] [format "%.3f ns from plan, limit %.1f" $error $group_limit]]
+    }
+}
+puts "$rule\n"
+if {![dict size $schedule]} {
+    puts "No scheduled groups besides the SRAMs: every other flop is held as unscheduled"
+}
+foreach item $offset_results {
+    result {*}$item
 }
 
 if {$failed} {
