@@ -597,7 +597,10 @@ tree, the tree of release run R7), is:
 The late end of that range is the scheduled lane_products group (+0.2 ns) and the bottom stage of
 sparse quarters that reach across an SRAM, where u_lms_v's capture leaves sit. After the tree, each
 SRAM clock buffer is sized (clkbuf_16, 8 or 4, with a clkbuf_2 ahead where the pin would be more than
-0.1 ns early) to bring the pin to the middle of its captures' range. Fed from the upper net of a
+0.1 ns early) to bring the pin to the middle of its captures' range. The tree stage then routes
+the design globally on trial and does both once more on those routes, which the routing stage
+repeats from the start. On placement parasitics alone u_lms_v's group spread 0.15 ns at the tree
+stage and 0.38 ns at global route (trial C19), and 0.24 ns with the second pass (trial C22). Fed from the upper net of a
 capture leaf instead, as in release run R5, the buffer's branch to the macro loaded that net and
 the whole tree came out 0.12 ns later after extraction. Early leaves are delayed towards the late
 tenth of the registers, the roots of all three clocks are padded up to the planned mean with delay
