@@ -33,11 +33,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     insert_buffer -net [[$bterm getNet] getName] -buffer_cell sky130_fd_sc_hd__buf_8 \
         -location [list $x $y] -buffer_name $name -net_name "${name}_net"
 
-    # Name the buffer without the number that insert_buffer appends, and keep repair off it
+    # Name the buffer without the number that insert_buffer appends. It is left
+    # open to repair: marked dont_touch, it stopped the repair after global
+    # routing with RSZ-3006 on its input net (release run R9).
     set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
     $buffer rename $name
     [[$buffer findITerm A] getNet] rename "${name}_net"
-    $buffer setDoNotTouch 1
     incr pin_buffers
 }
 puts "Output pins driven from a buffer beside the pin: $pin_buffers"
