@@ -134,13 +134,13 @@ CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/
 	flow/bodkin_xpic.flow.sdc constraints/func.sdc
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/backend.mk \
 	flow/pre_global_route.tcl flow/post_global_route.tcl flow/sram_pins.tcl flow/geometry.tcl
-GDS_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/backend.mk
+GDS_INPUTS := $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc flow/config.mk flow/backend.mk
 
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
 	$(call hash_stamp,$(CTS_INPUTS))
 $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
 	$(call hash_stamp,$(ROUTE_INPUTS))
-$(STAMPS)/gds.hash: $(RESULTS)/5_route.odb FORCE
+$(STAMPS)/gds.hash: $(RESULTS)/6_1_fill.odb FORCE
 	$(call hash_stamp,$(GDS_INPUTS))
 
 # Scan stitching, clock tree, padding and repair
@@ -155,11 +155,14 @@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc &: $(STAMPS)/route.hash
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 
+# ECO on the routed database
+include flow/eco.mk
+
 # Final database, reports and stream
 gds: $(RESULTS)/6_final.gds
 # The stream merges the kit's SRAM layout into the macros' places
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds &: $(STAMPS)/gds.hash
-	$(ORFS) ADDITIONAL_GDS=$(KIT_SRAM)/gds/$(SRAM).gds do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS) ADDITIONAL_GDS=$(KIT_SRAM)/gds/$(SRAM).gds do-6_final.sdc do-6_report do-gds
 	touch $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 .PHONY: cts route gds
 

@@ -1,22 +1,17 @@
-# ECO on the routed database (trial, not run by make)
-#
-# With the wires that the router misreads taken off, the router gets past
-# reading the database, but its first pass over the routed design reports
-# 0.54 million violations (0.15 million at 30% with the guides of untouched
-# nets cleared) and does not converge, so the round ends in routing every
-# signal net again (runs/eco.rst).
+# ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-source $::env(BODKIN_ROOT)/flow/sram_pins.tcl
 set block [ord::get_db_block]
+set started [clock seconds]
+file delete $::env(RESULTS_DIR)/6_1_eco_retry
 
-# Extract with the platform's rules and time both corners on the result
-proc extract {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
 }
 
 proc nanoseconds {seconds} {
@@ -29,11 +24,36 @@ proc report_figures {when} {
     puts "ECO $when: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violators"
     puts "ECO $when: setup WNS [nanoseconds [sta::worst_slack_scene $slow max]] ns at slow,\
         hold WNS [nanoseconds [sta::worst_slack_scene $fast min]] ns at fast"
-    report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_${when}_checks.rpt
-    puts "ECO $when: [check_antennas] nets over the antenna ratio"
 }
 
-# Placement state of every instance, to find what the ECO changed
+# Extract in a session of its own. Extraction orders every wire into trees,
+# and the router misreads an ordered path that turns into a point with its
+# own extension: it joins the two segments into one (DRT-1010). The routed
+# database as the router wrote it holds single segments only.
+if {[env_var_equals ECO_STEP parasitics]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/6_1_eco_before.spef
+    exit
+}
+
+# Read parasitics for each corner, by default those of the step above
+set spef_slow [env_or ECO_SPEF_SLOW $::env(RESULTS_DIR)/6_1_eco_before.spef]
+set spef_fast [env_or ECO_SPEF_FAST $spef_slow]
+proc read_parasitics {} {
+    global spef_slow spef_fast
+    read_spef -corner slow $spef_slow
+    read_spef -corner fast $spef_fast
+}
+read_parasitics
+report_figures before
+
+# Set the repair margins. With none set, only violations are repaired.
+set slew_margin [env_or ECO_SLEW_MARGIN 0]
+set cap_margin [env_or ECO_CAP_MARGIN 0]
+set hold_margin [env_or ECO_HOLD_MARGIN 0]
+
+# Placement state of every instance, to find what the repair changed
 proc placement_state {} {
     set state [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -50,77 +70,53 @@ proc net_sizes {} {
     return $sizes
 }
 
-# Route the unrouted nets. The router can stop on wires that it reads back
-# from a routed database (DRT-1010 on untouched nets, DRT-1231 on pins of
-# untouched cells), so on an error every signal wire is taken off and the
-# whole design is routed again from its global-route guides.
-proc router {} {
-    set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-    if {[catch {detailed_route {*}$arguments} message]} {
-        puts "ECO: detailed routing stopped ($message), routing every signal net again"
-        set nets 0
-        foreach net [[ord::get_db_block] getNets] {
-            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr nets
-        }
-        puts "ECO: $nets wires taken off"
-        detailed_route {*}$arguments
-    }
-    set violations [detailed_route_num_drvs]
-    puts "ECO: router left $violations violations"
-    return $violations
-}
-
-# Connect the supplies of the route stage's diodes
-global_connect
-
-puts "ECO: extracting parasitics"
-define_process_corner -ext_model_index 0 X
-extract $::env(RESULTS_DIR)/6_1_eco_before.spef
-report_figures before
-
-# Open the routed design for changes. The layer adjustments and routing
-# layers of the global-route stage are kept in the database.
+# Open the routed design for changes. The placement estimate lets the
+# resizer see the nets that it changes (EST-0027 otherwise), and the
+# parasitics read over it keep every other net as extracted.
 remove_fillers
 global_route -start_incremental
-
-# Estimate from placement and read the extraction over it. The resizer then
-# estimates each net that it changes, where it would otherwise see no wire
-# at all (EST-0027), and every other net keeps its extracted values. The
-# estimate comes after every other change to the database, since a stale one
-# stops the first insert_buffer with EST-0104.
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/6_1_eco_before.spef
-set state_before [placement_state]
+read_parasitics
+set fillers_removed [placement_state]
 set sizes_before [net_sizes]
 
-# Guard SRAM inputs and buffer scan ports where missing
-sram_pins::guard_inputs
-source $::env(BODKIN_ROOT)/flow/scan_ports.tcl
-
-# Repair slew and capacitance with margins, then hold with the flow's margin.
-# This extraction reads slews about 6% below sign-off's (1.14 against
-# 1.21 ns on txf_out_data[52] of release run R5), so the slew margin is 10%.
+# Repair slew, capacitance and hold
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_design -slew_margin 10 -cap_margin 20 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-puts "ECO: setup WNS [nanoseconds [sta::worst_slack_scene [sta::find_scene slow] max]] ns at slow,\
-    hold WNS [nanoseconds [sta::worst_slack_scene [sta::find_scene fast] min]] ns at fast after repair"
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_repaired_setup.rpt
-report_checks -path_delay max -scenes slow -fields {capacitance slew} >> $::env(REPORTS_DIR)/eco_repaired_setup.rpt
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_figures repaired
 
-# Legalise only new and resized cells. Every other cell is locked around
-# detailed placement, so that its wires stay valid. Tie cells stay free,
-# because the placer keeps no padding around a locked cell.
-set ties [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
-set locked {}
+# Find the cells that the repair added, resized or moved
+set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $state_before $name] || [lindex [dict get $state_before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getName] in $ties} continue
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $fillers_removed $name] || [dict get $fillers_removed $name] ne $now} {
+        lappend changed_cells $name
+    }
+}
+set removed_cells 0
+dict for {name state} $fillers_removed {
+    if {[$block findInst $name] eq "NULL"} { incr removed_cells }
+}
+
+# Pass the database through when there is nothing to repair
+if {[llength $changed_cells] == 0 && $removed_cells == 0} {
+    puts "ECO: nothing to repair, 5_route.odb passes unchanged"
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+}
+puts "ECO: [llength $changed_cells] cells new or resized, $removed_cells removed"
+
+# Legalise only new and resized cells. Every other cell is locked around
+# detailed placement, so that its wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getName] in $changed_cells || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
@@ -131,14 +127,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Unroute every net whose pins changed or moved
+# Take the wires off every net whose pins changed or moved
 set changed_nets [dict create]
-set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $state_before $name] && [dict get $state_before $name] eq $now} continue
-    incr changed_cells
+    if {[dict exists $fillers_removed $name] && [dict get $fillers_removed $name] eq $now} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
@@ -151,53 +145,193 @@ foreach net [$block getNets] {
         dict set changed_nets $name $net
     }
 }
+proc unroute {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    odb::dbWire_destroy $wire
+    return 1
+}
 set unrouted 0
 dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unrouted
-    }
+    incr unrouted [unroute $net]
 }
-puts "ECO: $changed_cells cells new, resized or moved, $unrouted of [dict size $changed_nets] touched nets unrouted"
+puts "ECO: [dict size $changed_nets] nets touched, $unrouted of them still with wires"
 
-# The router misreads a routed wire that has a point with an extension of its
-# own: it joins two orthogonal segments into one non-orthogonal wire, and
-# stops (DRT-1010). Those nets are routed again with the changed ones. R5's
-# routed database has 1,688 of them, and each of the 106 nets named in the
-# errors that stopped a trial round on a copy of R5 was among them.
-proc unroute_extended_wires {} {
+# Take the wires off kept nets that the router would stop on. In its first
+# pass the router keeps every routed net, and a pin of such a net that the
+# net's wire touches inside one tile of the pass needs an access point in
+# that tile, or the router stops (DRT-1231). That happens where a tile edge
+# leaves a sliver of the pin, narrower than half a track, that holds the
+# contact. Only the preferred access points are known here, so the test is
+# wider than the router's own. Nets that still stop the router are listed
+# in 6_1_eco_unroute.txt, and the next run takes them off as well.
+proc pin_rects {iterm} {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] inst_x inst_y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    set rects {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set layer [$shape getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+            set x0 [$shape xMin]
+            set y0 [$shape yMin]
+            set x1 [$shape xMax]
+            set y1 [$shape yMax]
+            if {$orient in {MX R180}} {
+                lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+            }
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+            }
+            lappend rects [$layer getName] [expr {$inst_x + $x0}] [expr {$inst_y + $y0}] \
+                [expr {$inst_x + $x1}] [expr {$inst_y + $y1}]
+        }
+    }
+    return $rects
+}
+
+proc wire_contacts {wire} {
     set decoder [odb::dbWireDecoder]
-    set nets 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        $decoder begin $wire
-        set extended 0
-        while {1} {
-            set opcode [$decoder next]
-            if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-            if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-                set extended 1
+    $decoder begin $wire
+    set contacts {}
+    set layer NULL
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION} {
+            set layer [$decoder getLayer]
+        } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            lappend contacts [$layer getName] $x $y
+        } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            lappend contacts [[$via getBottomLayer] getName] $x $y [[$via getTopLayer] getName] $x $y
+        }
+    }
+    return $contacts
+}
+
+proc clipped_pin_nets {} {
+    set block [ord::get_db_block]
+    set gcells [[$block getGCellGrid] getGridX]
+    set tile [expr {7 * ([lindex $gcells 1] - [lindex $gcells 0])}]
+    set half_pitch [dict create]
+    foreach grid [$block getTrackGrids] {
+        dict set half_pitch [[$grid getTechLayer] getName] \
+            [expr {[lindex [$grid getGridPatternX 0] 2] / 2}] [expr {[lindex [$grid getGridPatternY 0] 2] / 2}]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set contacts [wire_contacts [$net getWire]]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] ne "CORE"} continue
+            set box [$iterm getBBox]
+            if {[$box xMin] / $tile == [$box xMax] / $tile && [$box yMin] / $tile == [$box yMax] / $tile} continue
+            lassign [$inst getLocation] inst_x inst_y
+            set access_tiles {}
+            foreach point [$iterm getPrefAccessPoints] {
+                lassign [$point getPoint] x y
+                lappend access_tiles [expr {($inst_x + $x) / $tile}],[expr {($inst_y + $y) / $tile}]
+            }
+            set rects [pin_rects $iterm]
+            set clipped 0
+            foreach {contact_layer x y} $contacts {
+                if {"[expr {$x / $tile}],[expr {$y / $tile}]" in $access_tiles} continue
+                set tile_x0 [expr {$x / $tile * $tile}]
+                set tile_y0 [expr {$y / $tile * $tile}]
+                foreach {layer x0 y0 x1 y1} $rects {
+                    if {$layer ne $contact_layer || $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+                    lassign [dict get $half_pitch $layer] half_x half_y
+                    set part_x [expr {min($x1, $tile_x0 + $tile) - max($x0, $tile_x0)}]
+                    set part_y [expr {min($y1, $tile_y0 + $tile) - max($y0, $tile_y0)}]
+                    set across_x [expr {[$box xMin] < $tile_x0 || [$box xMax] > $tile_x0 + $tile}]
+                    set across_y [expr {[$box yMin] < $tile_y0 || [$box yMax] > $tile_y0 + $tile}]
+                    if {($across_x && $part_x < $half_x) || ($across_y && $part_y < $half_y)} {
+                        set clipped 1
+                    }
+                }
+            }
+            if {$clipped} {
+                lappend nets $net
                 break
             }
-        }
-        if {$extended} {
-            odb::dbWire_destroy $wire
-            incr nets
         }
     }
     return $nets
 }
-puts "ECO: [unroute_extended_wires] nets with extended wire ends unrouted"
 
-# Route the changes
+# Unroute the listed and the clipped nets
+set unroute_list $::env(RESULTS_DIR)/6_1_eco_unroute.txt
+set listed 0
+if {[file exists $unroute_list]} {
+    set stream [open $unroute_list]
+    foreach name [split [string trim [read $stream]] \n] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { incr listed [unroute $net] }
+    }
+    close $stream
+}
+set clipped 0
+foreach net [clipped_pin_nets] {
+    incr clipped [unroute $net]
+}
+puts "ECO: $clipped kept nets with a clipped pin and $listed listed nets unrouted"
+
+# Count the nets left to route
+set to_route 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr to_route }
+}
+puts "ECO: $to_route nets to route"
+
+# Route the touched nets. In its first three passes the router skips every
+# net that still has its wires.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-puts "ECO: detailed routing"
+
+# Route in one call. After a stop the router keeps stale shapes and
+# markers in this session, so a second call does not converge. The nets of
+# pins that it stops on are listed for the next run instead.
+set route_log $::env(LOG_DIR)/6_1_eco_route.log
+proc route_once {} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+proc router {} {
+    global block route_log unroute_list
+    if {![catch {tee -file $route_log route_once} message]} {
+        return [drt::detailed_route_num_drvs]
+    }
+    set stream [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {[llength $pins] == 0} {
+        error "ECO: detailed routing stopped: $message"
+    }
+    set stream [open $unroute_list a]
+    foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "ECO: no pin $pin in the database"
+        }
+        puts $stream [[$iterm getNet] getName]
+    }
+    close $stream
+    close [open $::env(RESULTS_DIR)/6_1_eco_retry w]
+    error "ECO: DRT-1231 on [expr {[llength $pins] / 2}] pins, their nets are listed in 6_1_eco_unroute.txt for the next run"
+}
+set routing_started [clock seconds]
 set violations [router]
+puts "ECO: router left $violations violations after [expr {[clock seconds] - $routing_started}] s"
 
 # Repair antennas with the SRAM margin and route again
+source $::env(BODKIN_ROOT)/flow/sram_pins.tcl
 for {set round 1} {$round <= 3} {incr round} {
     set antennas [check_antennas]
     puts "ECO: antenna round $round, $antennas nets over the ratio"
@@ -219,11 +353,15 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-puts "ECO: extracting parasitics"
-extract $::env(RESULTS_DIR)/6_1_eco_after.spef
-report_figures after
-
 # The constraints are unchanged
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "ECO: wrote 6_1_fill.odb and 6_1_fill.sdc"
+puts "ECO: wrote 6_1_fill.odb and 6_1_fill.sdc after [expr {[clock seconds] - $started}] s"
+
+# Extract the result for the figures. The database is written already, so
+# the wires ordered by extraction stay in this session.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_eco_after.spef
+read_spef $::env(RESULTS_DIR)/6_1_eco_after.spef
+report_figures after

@@ -104,3 +104,204 @@ output of place26338.
 So the round works as a full reroute, at about an hour a run, and closes most of the slew misses,
 but it gives back clock-pin slew unless the clock nets keep their wires. It is not in make, so the
 release run R6 does not include it; R6 instead repairs with a 30% slew margin at global route.
+
+A round that routes, on release run R7
+--------------------------------------
+
+Runs E6 to E9 worked on a copy of R7's routed database (5_route.odb) with 4 threads. The change in
+E6 to E8 is a hold repair with a margin of 0.1 ns, timed on sign-off's parasitics of R7 (run S12,
+read with ``read_spef -corner`` for each corner). S12 passes R7 with a hold slack of 0.042 ns at
+ff_n40C_1v95, so the margin forces a small but real edit: 40 hold buffers (dlygate4sd3_1) for 44
+endpoints.
+
+Why E1 to E5 stopped. The router writes each path of a net's wire as one segment or one via. R7's
+5_route.odb holds no path of more than two points and no junction. ``extract_parasitics`` rewrites
+the wires into trees, and after it the same database holds 165,415 paths of more than two points,
+120,794 junctions, and 540 nets with a path that turns into a point carrying its own extension.
+The router's reader ends a path at a turn only when the next point has no extension, so it joins
+the two segments into one diagonal segment and stops with DRT-1010. The scripts of E2 to E5
+extracted before they repaired, so the router always read ordered wires. The round now never extracts in its
+own session before routing. It reads sign-off's parasitics when they are given, and otherwise a
+SPEF that a session of its own extracts from 5_route.odb. E3 and E4 were not repeated. Their kept
+wires were ordered too, and with the wires as the router wrote them E8 converged around every kept
+net.
+
+Which nets the router routes. On a database with wires, the router runs its first three passes
+in an incremental mode that leaves every net with wires as it is, so it routes only the nets
+without wires. Track assignment still goes through the guides of every net (343,969 vertical
+wires), which costs about 20 seconds.
+
+DRT-1231. The first form of the round (E6) stopped in the router's first pass:
+
+.. code-block:: text
+
+   ECO: 40 cells new or resized, 0 removed
+   [ERROR DRT-1231] Pin u_lane_2_h.coef\[35\]$_DFF_PN0_/RESET_B does not have access point
+   [ERROR DRT-1231] Pin u_lane_3_h.coef\[36\]$_DFF_PN0_/RESET_B does not have access point
+
+No flop of the five that stopped E6 lies closer than 79 um to a changed cell. In its incremental mode the router takes a kept
+net's pin into a tile of the first pass when the net's wire touches the pin inside that tile, and
+it then needs one of the pin's access points inside the same tile. The tiles are seven
+global-routing cells (48.3 um) square. Every pin that stopped E6 is the RESET_B of an sdfrbp flop
+whose right end lies 55 nm past a tile edge, with the wire's contact in that sliver and every
+access point on the other side. E6 took the named nets off and called the router again in the
+same session. The second call stopped on three more such pins. The third started from the
+markers of the first two (125 violations after its first pass), reached 43 in its fourth pass and
+stayed at 43 up to its 60th. After a stop the router keeps stale shapes and markers, so a stopped
+round can't be mended in its own session.
+
+The fix is in flow/eco.tcl. Before routing, the round takes the wires off every kept net with a
+pin that crosses a tile edge of the first pass, where the part beyond the edge is narrower than
+half a track, holds a contact of the net's wire and has no preferred access point. The database
+gives only the preferred access points, so this test is wider than the router's own. On R7 it
+takes 74 kept nets, the five of E6 among them. A net that still stops the router is written to
+6_1_eco_unroute.txt, and make runs the round again in a new session, which takes that net off as
+well. E7 was the first round with this test and routed clean, but its script was edited while it
+ran, so E8 repeats it with the committed script.
+
+E8: one round on R7
+-------------------
+
+.. code-block:: text
+
+   ECO before: 0 slew and 0 capacitance violators
+   ECO before: setup WNS -0.486 ns at slow, hold WNS 0.042 ns at fast
+   [INFO RSZ-0046] Found 44 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 38 hold buffers.
+   ECO repaired: setup WNS -0.486 ns at slow, hold WNS 0.101 ns at fast
+   ECO: 40 cells new or resized, 0 removed
+   ECO: 74 kept nets with a clipped pin and 0 listed nets unrouted
+   [INFO DRT-0199]   Number of violations = 245.
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO: router left 0 violations after 755 s
+   ECO: antenna round 1, 0 nets over the ratio
+   ECO: wrote 6_1_fill.odb and 6_1_fill.sdc after 929 s
+
+The resizer's last line counts only its last pass. The result holds 40 new hold buffers and no
+resized or moved cell. The 80 nets that the repair touched had already lost their wires to the
+resizer, so the router routed 154 nets: those 80 and the 74 kept nets with a clipped pin. Of
+the 755 s of routing, pin access took 460 s and the six passes about 270 s. Against 5_route.odb, 92 nets have other wires,
+40 nets are new and 101,140 are unchanged. The setup figure of the ECO's own lines comes from the
+flow's SDC, whose worst path (the set_max_delay crossing into apb_prdata[8]) sign-off's modes time
+differently. The stock final report and stream then ran on the result, and sign-off ran its
+placement, antenna, parasitics, electrical, slack, corners, routing and clocks checks on it (own
+output folder):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 317 s
+   PASS  routing      6 of 6 items passed, 345 s
+   PASS  clocks       22 of 22 items passed, 500 s
+   figures: ... setup_slack_ns=0.057808 hold_slack_ns=0.05012
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - R7 (S12)
+     - E8
+   * - Setup slack, func, ss_100C_1v60
+     - 0.0566 ns
+     - 0.0578 ns
+   * - Hold slack, func, ff_n40C_1v95
+     - 0.0418 ns
+     - 0.0954 ns
+   * - Hold slack, shift, ff_n40C_1v95
+     - 0.0418 ns
+     - 0.0501 ns (afe_data[66] into fifo_wdata[66])
+   * - Cell area
+     - 742,450 um2
+     - 742,850 um2
+   * - Wire length
+     - 3,524,000 um
+     - 3,524,200 um
+   * - Checks run (8 of them)
+     - pass
+     - pass
+
+The worst hold path of shift mode is now afe_data[66] into fifo_wdata[66], which the ECO's own
+timing on the flow's SDC read above the margin, so the repair left it alone.
+
+E9: the stage as make runs it
+-----------------------------
+
+flow/eco.mk runs the round as the target ``eco``, from 5_route.odb to 6_1_fill.odb and
+6_1_fill.sdc, which the stock final report reads. A first session extracts 5_route.odb with the
+platform's rules into 6_1_eco_before.spef, and the round reads that for both corners unless
+ECO_SPEF_SLOW and ECO_SPEF_FAST name other files. With no margin set, the round repairs only
+what its parasitics show as a violation, and when that is nothing it copies 5_route.odb and its
+SDC unchanged. On R7 that took 2 minutes 12 seconds, and the copy is byte for byte 5_route.odb:
+
+.. code-block:: text
+
+   ECO before: 0 slew and 0 capacitance violators
+   ECO before: setup WNS -0.307 ns at slow, hold WNS 0.011 ns at fast
+   ECO: nothing to repair, 5_route.odb passes unchanged
+
+The same target then ran the whole round on R7 with ``ECO_HOLD_MARGIN=0.1`` on make's command line
+and the stage's own parasitics, which read R7's hold slack at ff_n40C_1v95 as 0.011 ns:
+
+.. code-block:: text
+
+   ECO repaired: setup WNS -0.307 ns at slow, hold WNS 0.101 ns at fast
+   ECO: 78 nets touched, 0 of them still with wires
+   ECO: 74 kept nets with a clipped pin and 0 listed nets unrouted
+   ECO: 153 nets to route
+   [INFO DRT-0199]   Number of violations = 278.
+   [INFO DRT-0199]   Number of violations = 32.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO: router left 0 violations after 638 s
+   ECO: wrote 6_1_fill.odb and 6_1_fill.sdc after 797 s
+   ECO after: setup WNS -0.307 ns at slow, hold WNS 0.086 ns at fast
+
+It added 39 hold buffers, and 102 nets have other wires while 39 are new. The target took 19
+minutes from start to end, extraction before and after included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Parasitics
+     - Change
+     - Nets routed
+     - Router passes to 0
+     - Routing
+     - Round
+   * - E8
+     - Sign-off's (S12)
+     - 40 hold buffers
+     - 154
+     - 6
+     - 755 s
+     - 929 s
+   * - E9, no margin
+     - Platform rules
+     - None, database copied
+     - 0
+     - none
+     - none
+     - 132 s
+   * - E9, hold margin 0.1 ns
+     - Platform rules
+     - 39 hold buffers
+     - 153
+     - 6
+     - 638 s
+     - 797 s
+
+What is still open. The Makefile does not include flow/eco.mk yet, so ``make gds`` still reads
+5_route.odb, and the stage's hash does not cover margins given on make's command line. The round
+repairs slew, capacitance and hold but not setup, because the flow's SDC reads a setup miss of 0.3
+to 0.5 ns on the apb_prdata[8] crossing that sign-off's modes pass. The clipped-pin test takes 74
+nets where five stopped the router, and a net that it misses costs a further round in a new
+session, with pin access alone at about 7 minutes. That retry in make, the antenna rounds after
+routing and the reading of 6_1_eco_unroute.txt were not exercised, since no run needed them.
+Sign-off ran eight of its checks on E8 only, and none on E9. DRC, LVS, power, IR drop and the
+netlist checks were not run on either result.
