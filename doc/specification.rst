@@ -636,6 +636,9 @@ showed at global route, moved by the shift from global route to extraction of re
      - 3.15 to 3.36 ns
      - 0.15 and 0.14 ns
 
+Release run R10 came out at 3.146 to 3.418 ns on clk_dsp, 3.207 to 3.373 ns on clk_afe and 3.127
+to 3.380 ns on pclk with sign-off S14's parasitics.
+
 The lane working copies have one ``clock_gate`` for each slot, so no register sits behind two
 gates.
 
@@ -660,6 +663,8 @@ corner. Figures that rest on it are estimates.
      - 13.333 - 6.0 - 0.4 = 6.9 ns
    * - Stream output
      - 13.333 - 5.3 - 0.4 = 7.6 ns
+   * - APB input to register, register to APB output (pclk)
+     - 40 - 16 - 0.8 = 23.2 ns each way
    * - Sample bus capture
      - setup 66.667 - 36 - 1.6 = 29.07 ns at F = 10. Hold needs about 0.7 ns of added delay against
        3.0 to 3.5 ns of insertion.

@@ -495,6 +495,127 @@ count standard cells without taps and macros.
      - not counted
      -
      - clock_stages.rst
+   * - C19
+     - R8's tree with the macro detour and 0.194 fF/um, output pin buffers, from R6's global placement, R8's padding targets
+     - Clock tree
+     - +0.02
+     - 0.00
+     - +0.05 at ff
+     - 
+     - 
+     - not counted
+     - 
+     - clock_calibration.rst
+   * - G11
+     - as C19
+     - Global route
+     - -0.360
+     - -66.3
+     - +0.058 at ff
+     - 0
+     - 
+     - not counted
+     - 
+     - clock_calibration.rst
+   * - C20
+     - as C19 on R6's placement, without the output pin buffers
+     - Clock tree
+     - +0.00
+     - 0.00
+     - +0.06 at ff
+     - 
+     - 
+     - not counted
+     - 
+     - clock_calibration.rst
+   * - G12
+     - as C20
+     - Global route
+     - -0.247
+     - -56.8
+     - +0.060 at ff
+     - 0
+     - 
+     - not counted
+     - 
+     - clock_calibration.rst
+   * - C21
+     - as C19, trimmed padding to 3.29/3.39/3.01 ns, SRAM groups balanced again on a trial global route
+     - Clock tree, stopped (EST-0104)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_calibration.rst
+   * - C22
+     - as C21, capture delays added by odb (the flow of R10)
+     - Clock tree
+     - +0.03
+     - 0.00
+     - -0.02 at ff (repaired at global route)
+     - 
+     - 
+     - not counted
+     - 
+     - clock_calibration.rst
+   * - G13
+     - as C22
+     - Global route
+     - -0.235
+     - -63.1
+     - +0.058 at ff
+     - 0
+     - 
+     - not counted
+     - 
+     - clock_calibration.rst
+   * - C23
+     - C19's tree, SRAM groups balanced in the global-route stage, one round
+     - Clock tree of C19
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_calibration.rst
+   * - G14
+     - as C23
+     - Global route
+     - -0.360
+     - -66.3
+     - +0.058 at ff
+     - 0
+     - 
+     - not counted
+     - 
+     - clock_calibration.rst
+   * - C24
+     - as C23, two rounds
+     - Global route, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_calibration.rst
+   * - C25
+     - 494b73c (R9's code) on C19's placement, 3 threads
+     - Clock tree, equal to R9's
+     - +0.02
+     - 0.00
+     - +0.05 at ff
+     - 
+     - 
+     - not counted
+     - 
+     - clock_calibration.rst
    * - R7
      - 8c76b0f (as C15), make signoff from a clean clone
      - GDS, sign-off S11 and S12, project scripts
@@ -517,6 +638,28 @@ count standard cells without taps and macros.
      - 104,974 placed, taps and diodes included
      - 49.33%
      - release.rst
+   * - R9
+     - 494b73c, make signoff from a clean clone
+     - Global route, stopped (RSZ-3006 at a dont_touch pin buffer)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_1_3.rst
+   * - R10
+     - 5836a29 (as C22, output pin buffers open to repair), make signoff from a clean clone
+     - GDS, sign-off S14, project scripts
+     - +0.325 extracted
+     - 0.00
+     - +0.037 at ff
+     - 0
+     - 0
+     - 105,426 placed, taps and diodes included
+     - 49.41%
+     - release_1_3.rst
 
 From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
 use placement parasitics and rows G the global routes' estimates. C1 and C3 ran on earlier
@@ -529,5 +672,7 @@ Figures that rest on the SRAM's timing are estimates, because its Liberty is typ
 scaled by 1.3 for the slow corner.
 
 Rows R use extracted parasitics from sign-off once routed. Other records: trial_synthesis.rst
-(the choice of TAPS), signoff_first.rst (the first sign-off runs). routed.png is written by make
-picture from the final database of R7, and signoff.csv by signoff run --record (S12 on R7).
+(the choice of TAPS), signoff_first.rst (the first sign-off runs), clock_measure.rst (skew as
+spread), repeatability.rst (stage by stage against R7), eco.rst (the ECO stage, runs E1 to E9).
+routed.png is written by make picture from the final database of R10, and signoff.csv by signoff
+run --record (S14 on R10).

@@ -190,3 +190,75 @@ In G11 the latest capture of u_lms_v, p1_rdata[18] at 3.307 ns, hangs on a botto
 whose own centre lies just east of the macro, (1864, 1444) um, and whose leaves lie on both its
 north and south sides. Its clock pins came out at 3.000 and 2.932 ns. At the tree stage the same
 group spread only 0.148 ns.
+
+SRAM groups on the global routes
+--------------------------------
+
+The tree stage balances each SRAM group and sizes its clock buffers with placement parasitics.
+At the tree stage of C19 u_lms_v's group spread 0.148 ns, and at global route 0.375 ns: the capture
+above rose by 0.15 ns, and the clock pins' own branches fell by 0.08 ns. The later trials ran on
+C19's placement with the trimmed padding and the targets of the specification (clk_dsp 3.29,
+clk_afe 3.39, pclk 3.01 ns), 4 threads unless named:
+
+- C21: the trimmed padding, then a trial global route at the end of the tree stage and the SRAM
+  balancing again on it. The padding landed at 3.255, 3.385 and 2.968 ns. The stage stopped with
+  EST-0104 (inconsistent parasitics state) in the resizer's insert_buffer, the first one after the
+  SRAM clock buffers had been swapped.
+- C22: as C21, with the capture leaves' delay cells added by odb and the global route run again
+  after them (G13).
+- C23: C19's tree stage, and the same balancing in the global-route stage after its repairs,
+  one round, with the routes updated incrementally (G14).
+- C24: as C23 with two rounds and tighter margins. It was stopped during global routing to free the
+  machine for release run R10.
+- C25: commit 494b73c (R9's code) at the tree stage, 3 threads.
+
+In C22 the trial route at the tree stage read the groups at 0.122 to 0.308 ns before the second
+pass (u_lms_v 0.232, u_delay0 0.308) and delayed 19 capture leaves. make check-clocks at global
+route, ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - G11 (C19)
+     - G13 (C22)
+     - G14 (C23)
+   * - u_lms_v group spread
+     - 0.375
+     - 0.244
+     - 0.316
+   * - Other SRAM groups
+     - 0.167 to 0.260
+     - 0.114 to 0.206
+     - 0.114 to 0.313 (u_delay3)
+   * - SRAM group offsets against 0
+     - -0.102 to +0.037
+     - -0.008 to +0.166
+     - not judged
+   * - clk_dsp port and pass-through registers
+     - 2.885 to 3.225
+     - 3.093 to 3.442
+     - 2.885 to 3.225
+   * - clk_dsp unscheduled flops, spread
+     - 0.423
+     - 0.445
+     - 0.423
+   * - clk_afe port registers
+     - 3.394 to 3.575
+     - 3.432 to 3.613
+     - 3.394 to 3.575
+   * - pclk port registers
+     - 3.063 to 3.289
+     - 3.249 to 3.477
+     - 3.063 to 3.289
+   * - Latest sink
+     - 3.643
+     - 3.680
+     - 3.643
+
+C23 could only delay the early captures of u_lms_v, whose late capture stayed at 3.307 ns, and it
+moved u_delay3's captures away from its early clock pin. C22 is the flow of release run R10. Its
+clk_afe port registers lie 0.11 ns above the window at global route. In R8 the clk_afe window moved
+down by 0.19 to 0.21 ns from global route to extraction, and the padding target assumes the same.
+C25's tree-stage log equals R9's line for line in padding, insertion and slack, although R9 ran its
+own synthesis and placement at 8 threads.

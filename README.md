@@ -8,40 +8,62 @@ centroid tracker, and sends one equalized symbol pair per symbol on AXI4-Stream.
 block, `bodkin_xpic`, of about 50,000 sky130hd cells (trial synthesis) and six
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, clocked at 75 MHz, with TAPS = 10 (7.5 Mbaud).
 
-**Sign-off: SIGNOFF PASS (S12 on release run R7).** Release 1.2 is the layout of run R7, built by
-one `make signoff` from a clean checkout of commit 8c76b0f and signed off again as S12 on the same
-database once the closed clocks row was taken off the pending list (runs/release.rst). Setup and
-hold are met in both modes at every corner, and clock-pin slew, DRC, LVS, antennas, slew,
-capacitance, IR drop, crossings and equivalence pass. The project's own clock check (make
-check-clocks) still fails on two of its targets, 76 clk_dsp flops outside 0.3 ns of the mean and the
-u_lms_v SRAM group at 0.483 ns; they stand with their figures below and in signoff/pending.
+**Sign-off: SIGNOFF PASS (S14 on release run R10).** Release 1.3 is the layout of run R10, built by
+one `make signoff THREADS=8 CLOCK_THREADS=6` from a clean checkout of commit 5836a29 with an empty
+build folder (runs/release_1_3.rst). Setup and hold are met in both modes at every corner, and
+clock-pin slew, DRC, LVS, antennas, slew, capacitance, IR drop, crossings and equivalence pass. The
+project's own clock check (make check-clocks) still fails two of its targets at the slow corner:
+the clk_dsp skew of 0.749 ns against 0.6 and the u_delay0 SRAM group at 0.394 ns against 0.3. They
+stand with their figures below and in signoff/pending, so the block is not yet signed off against
+its targets, and `signoff run --release` was not run.
+
+Main differs from the release commit by the ECO stage between routing and the final database
+(commit bfc00e1) and by documents. On R10's routed database that stage adds one hold buffer
+(runs/release_1_3.rst), so `make signoff` on main builds R10's layout with that buffer, which has
+not been signed off.
 
 ![Routed layout](runs/routed.png)
 
 ## Targets
 
-Figures are from the release run R7 and its sign-off (S11, and S12 on the same database), with the
-project's scripts run by the same `make signoff` (runs/release.rst). Figures that rest on the
-SRAM's typical-only Liberty, scaled by 1.3 and 0.8, are estimates.
+Figures are from the release run R10 and its sign-off S14, with the project's scripts run by the
+same `make signoff` (runs/release_1_3.rst). Figures that rest on the SRAM's typical-only Liberty,
+scaled by 1.3 and 0.8, are estimates.
 
-| Target | Limit | Measured (R7) |
+| Target | Limit | Measured (R10) |
 |---|---|---|
 | Throughput, cycles per symbol | at most 10 (TAPS) | 10 |
 | Adaptation delay, cycles | at most 6 x TAPS (60) | 30 |
-| Standard cells | 100,000 ceiling, sign-off bar 1.5 times | 93,869 after flow synthesis, 104,946 placed with taps and diodes |
-| Starting utilization | 46% | 46.44% at the floorplan, 49.30% routed |
-| Setup at ss, 1.60 V, 100 C with OCV | met on all clocks | func +0.057 ns, shift +8.437 ns, TNS 0 |
-| Hold at ss and ff | met | func +0.242 ns and shift +0.261 ns at ss, +0.042 ns at ff |
-| Insertion at port and pass-through flops | 3.0 to 3.5 ns | clk_dsp 3.121 to 3.355 ns, clk_afe 3.157 to 3.300, pclk 3.009 to 3.157 |
-| Skew of unscheduled flops | mean plus or minus 0.3 ns | clk_dsp 76 of 5,201 outside (mean 3.270, latest 3.647 ns; miss); clk_afe and pclk pass |
-| Scheduled groups | within 0.3 ns of plan, no sink above 4.0 ns | lane_products +0.247 ns at ss and +0.107 at ff against +0.20 (pass); latest sink 3.681 ns (pass) |
-| SRAM clocked with its captures | within 0.3 ns | 0.087 to 0.189 ns at ss for five macros, u_lms_v 0.483 (miss); 0.033 to 0.187 at ff |
+| Standard cells | 100,000 ceiling, sign-off bar 1.5 times | 93,869 after flow synthesis, 105,426 placed with taps and diodes |
+| Starting utilization | 46% | 46.44% at the floorplan, 49.41% routed |
+| Setup at ss, 1.60 V, 100 C with OCV | met on all clocks | func +0.325 ns, shift +8.417 ns, TNS 0 |
+| Hold at ss and ff | met | func and shift +0.201 ns at ss, +0.037 ns at ff |
+| Insertion at port and pass-through flops | 3.0 to 3.5 ns | clk_dsp 3.146 to 3.418 ns, clk_afe 3.207 to 3.373, pclk 3.127 to 3.380 |
+| Skew at port and pass-through flops | at most 0.6 ns, latest minus earliest | clk_dsp 0.273 ns, clk_afe 0.166, pclk 0.253 at ss; at most 0.098 at ff |
+| Skew of all unscheduled flops with them | at most 0.6 ns, latest minus earliest | clk_dsp 0.749 ns at ss (miss; R7 0.633, R8 0.563), clk_afe 0.236, pclk 0.277; at most 0.275 at ff |
+| Scheduled groups | within 0.3 ns of plan, no sink above 4.0 ns | lane_products +0.249 ns at ss and +0.107 at ff against +0.20, SRAM groups -0.043 to +0.192 against 0 (pass); latest sink 3.761 ns (pass) |
+| SRAM clocked with its captures | within 0.3 ns | 0.131 to 0.288 ns at ss for five macros (u_lms_v 0.288), u_delay0 0.394 (miss); 0.044 to 0.149 at ff |
 | Hold buffers | under 8% of standard-cell area | 0.14% |
-| Static IR drop | 3% per rail | 0.34% (6.05 mV), worst rail, at the workload's power (109.8 mW) |
+| Static IR drop | 3% per rail | 0.35% (6.37 mV), worst rail, at the workload's power (111.2 mW) |
 | DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) |
 | Antennas | clean | clean |
-| Clock-pin slew at typical | at most 150 ps | 139.9 ps, no pin over |
-| Slew and capacitance | Liberty and SDC limits | clean |
+| Clock-pin slew at typical | at most 150 ps | 143.8 ps, no pin over |
+| Slew and capacitance | Liberty and SDC limits | clean; worst slew 0.962 ns at the input of the pin buffer txf_out_data_41_pin (R7: 0.995 ns at the pin txf_out_data[58]) |
+
+## Release history
+
+| Release | Commit | Run | Sign-off | Verdict |
+|---|---|---|---|---|
+| 1.0, first issue | fef1d40 | R4 | S6 | SIGNOFF OPEN, 25 passed (antenna, clocks, electrical open); superseded by R5 |
+| 1.0 | 610fe96 | R5 | S8 | SIGNOFF OPEN, 26 passed (clocks, electrical open) |
+| 1.1 | f99810e | R6 | S10 | SIGNOFF OPEN, 27 passed (clocks open) |
+| 1.2 | 8c76b0f | R7 | S12 | SIGNOFF PASS, 28 passed; clock check misses skew (0.633 ns) and u_lms_v (0.483 ns) |
+| not released | 241cc61 | R8 | S13 | failed only on its pending clocks row; clock check misses two windows |
+| not released | 494b73c | R9 | none | stopped in global routing (RSZ-3006) |
+| 1.3 | 5836a29 | R10 | S14 | SIGNOFF PASS, 28 passed; clock check misses skew (0.749 ns) and u_delay0 (0.394 ns) |
+
+The first sign-off of R5, R6 and R7 (S7, S9 and S11) failed only on a pending row with nothing left
+under it. The table gives the sign-off that followed on the same database once that row was gone.
 
 ## Using it
 
@@ -58,7 +80,7 @@ SIGNOFF PASS counts as signed off.
 | `tests/scan_shift/run.sh [DB]` | Traces the eight scan chains and shifts a pattern through each |
 | `python3 -m model.make_cases` | Writes the bench cases in tests/cases from the reference model |
 | `python3 -m model.selftest` | Checks the model's number formats and convergence |
-| `make views synth floorplan place cts route gds` | The flow stage by stage, each redone when its inputs' content changes |
+| `make views synth floorplan place cts route eco gds` | The flow stage by stage, each redone when its inputs' content changes. `eco` repairs slew, capacitance and hold on the routed database and routes only what it changed (`ECO_HOLD_MARGIN` in ns, `ECO_SLEW_MARGIN` and `ECO_CAP_MARGIN` in percent, all 0 by default) |
 | `make signoff` | Everything from a clean checkout to GDS, then the sign-off command in both modes and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make handoff` | Hand-off views in build/handoff from the final database and the parasitics of the last `make signoff`: GDS, LEF, netlists, SPEF per corner, an SDC per mode and a Liberty model per mode and corner, each checked as it is read at the top level |
 | `make check-clocks` | Insertion, skew, scheduled offsets, hold-buffer area and utilization (signoff/scripts) |
@@ -83,22 +105,24 @@ SIGNOFF PASS counts as signed off.
 
 | Item | State |
 |---|---|
-| Specification, interface description, review table, integration notes | Written. The integration notes give R7's insertion and parasitics figures; pin positions and chain lengths are unchanged from R2 |
+| Specification, interface description, review table, integration notes | Written. The integration notes give R10's insertion, ports and parasitics figures (make handoff on R10) |
 | Reference model and bench cases | Bit-exact with the RTL on eleven bench runs |
 | RTL at full size | Complete and frozen at TAPS = 10 (doc/specification.rst, Sizing) |
 | Sign-off lock, design, size, bench, coverage, mutants | Pass. Coverage 99.7% of lines and 98.6% of branches; mutants 28 of 30 and 17 of 20 in control, the five survivors explained in tb/README.rst |
-| Four-state check | Pass (tests/fourstate, R7) |
-| Scan chains and shift mode | Eight chains, 257 to 921 flops, every scan port buffered. The scan shift simulation passes on R7. Shift holds scan_en and test_mode at 1 (design review R8) |
-| Clock tree and skew schedule | The project's own tree in quarters (runs/clock_tree_quarters.rst), with clkbuf_16 side by side on every stage over 0.15 pF and leaves of at most 250 um (runs/clock_stages.rst); each SRAM clock pin has a sized buffer of its own that is a leaf of the tree, and clock-gate clones drive at most 12 registers (runs/clock_leaves.rst). Sign-off's clock items pass (S12). Insertion windows of all three clocks, clk_afe and pclk skew, the schedule and the 4.0 ns ceiling pass; 76 clk_dsp skew outliers and the u_lms_v SRAM group at ss are open (make check-clocks, R7): the late end is clock-gate clones below a heavy stage, and u_lms_v's latest captures hang on a bottom stage 430 um away across the macro. Run R8 (far bottom parts at their own centre) closed u_lms_v at 0.198 ns and had 36 outliers, but its lower padding put two windows below 3.0 ns, so R7 stays the release (runs/release.rst) |
-| SRAM pins, antennas, electrical | Buffers at the SRAM inputs and far outputs before global routing, and a repair with a 30% slew margin after the diodes (runs/sram_pins.rst, runs/release.rst): antennas, slew and capacitance pass (S12) |
-| Routing, GDS | Done (R7): no DRC, no overflow, no antenna net |
-| Full sign-off in both modes | S12 on R7: SIGNOFF PASS, 28 checks passed (runs/release.rst) |
-| ECO round after routing | Not in make (signoff/pending, eco_stage), and R7 leaves it nothing to fix (S12 passes with no violation). The router stops on its own routed wires (DRT-1010), or, with those nets unrouted, does not converge around the kept wires; as a full reroute (E5 on a copy of R5, 57 minutes) the round took the slew misses from 115 pins to 6 but raised the clock-pin slew to 168.2 ps (runs/eco.rst) |
-| Hand-off views | make handoff built and checked on R7 with S12's parasitics (doc/integration.rst) |
+| Four-state check | Pass (tests/fourstate, R10) |
+| Scan chains and shift mode | Eight chains, 257 to 921 flops, every scan port buffered. The scan shift simulation passes on R10. Shift holds scan_en and test_mode at 1 (design review R8) |
+| Clock tree and skew schedule | The project's own tree in quarters (runs/clock_tree_quarters.rst) with clkbuf_16 side by side on heavy stages (runs/clock_stages.rst), far bottom parts at their own centre and loads that count the way round a macro (runs/clock_calibration.rst); trimmed root padding; each SRAM clock pin has a sized buffer that is a leaf of the tree, and the SRAM groups are balanced a second time on a trial global route at the tree stage. Sign-off's clock items pass (S14). The three windows, the port-register skews, the schedule, u_lms_v and the 4.0 ns ceiling pass; the clk_dsp skew of all unscheduled flops (0.749 ns) and the u_delay0 SRAM group (0.394 ns) are open (make check-clocks, R10): the second SRAM pass matched u_delay0's captures to a clock pin that came out late after extraction. Skew is measured as the requirements state it, latest minus earliest (runs/clock_measure.rst) |
+| Output pins | Every output pin but scan_out is driven by a buf_8 beside it (runs/clock_calibration.rst). Worst output pin slew 0.068 ns at ss in R10 against 0.635 ns in R7 (own script on sign-off's parasitics); the pass-through and stream budgets hold (+3.08 and +2.77 ns) |
+| SRAM pins, antennas, electrical | Buffers at the SRAM inputs and far outputs before global routing, and a repair with a 30% slew margin after the diodes (runs/sram_pins.rst): antennas, slew and capacitance pass (S14). The worst slew, 0.962 ns against 1.0, is the input of a pin buffer at the end of the framer bus's long wire |
+| Routing, GDS | Done (R10): no DRC, no overflow, no antenna net |
+| Full sign-off in both modes | S14 on R10: SIGNOFF PASS, 28 checks passed (runs/release_1_3.rst). `signoff run --release` not run, since check_clocks stays open |
+| ECO round after routing | In make from commit bfc00e1 (flow/eco.tcl, runs/eco.rst). On R7 with a 0.1 ns hold margin it added 39 to 40 hold buffers and routed 153 nets to 0 violations in about 13 minutes at 4 threads, and sign-off's timing checks passed on the result. With nothing to repair it passes the database through unchanged. R10 was built before it joined make; on R10's database it adds one hold buffer |
+| Repeatability | Every stage of R7 rerun from R7's own inputs at 8 threads, from another path, gives R7's database byte for byte, and sign-off's 12 slack figures equal R7's. Only access-point lists inside the global-route database differ between runs, and detailed routing ignores them (runs/repeatability.rst). The other clean build of R7's flow (15 cells fewer) could not be compared stage by stage, since its files are not on this machine |
+| Hand-off views | make handoff built and checked on R10 with S14's parasitics (doc/integration.rst) |
 | Outline | Die 2305.98 x 1735.36 um (4,001,705 um2, aspect 1.3288), core 2285.74 x 1713.60 um; the locked goals pass |
 
 CI runs `make test` (about 15 minutes on this machine): sign-off's lock, design, bench, coverage and
 mutants checks, then the flow through global placement with the flow, early and floorplan checks.
 
-Figures in this file come from run R7, made by `make signoff` from commit 8c76b0f, and its
-sign-off S11 and S12.
+Figures in this file come from run R10, made by `make signoff` from commit 5836a29, and its
+sign-off S14.
