@@ -7,10 +7,10 @@ asynchronous clocks and three resets, and join its supplies at the ends of its m
 the block does at its ports and registers is given in the interface description, and how it works
 in the specification. These notes give what the block needs from the chip and what it gives.
 
-Figures name the run that made them. R7 is the routed and streamed layout of release 1.2 and S12
-the sign-off run on it (see the document Runs and its record Release run R7 and sign-off S12).
-"make handoff on R7" means the hand-off views built from the database of R7 with the parasitics
-that S12 extracted. S12 gives SIGNOFF PASS. The project's own clock check still misses two of its
+Figures name the run that made them. R10 is the routed and streamed layout of release 1.3 and S14
+the sign-off run on it (see the document Runs and its record Release 1.3: runs R9 and R10).
+"make handoff on R10" means the hand-off views built from the database of R10 with the parasitics
+that S14 extracted. S14 gives SIGNOFF PASS. The project's own clock check still misses two of its
 targets, listed on the repository's front page (section Closed and open) and at the end of these
 notes.
 
@@ -67,66 +67,66 @@ SRAM clock pin of the clock, which the timing models carry as their clock tree p
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R7)
-     - All sinks from the pin (make handoff on R7)
-     - Port registers with the driver (make check-clocks on R7)
+     - Port registers from the pin (make handoff on R10)
+     - All sinks from the pin (make handoff on R10)
+     - Port registers with the driver (make check-clocks on R10)
    * - ss_100C_1v60
-     - 3.067 to 3.302 ns
-     - 2.961 to 3.627 ns
-     - 3.121 to 3.355 ns
+     - 3.096 to 3.369 ns
+     - 2.962 to 3.711 ns
+     - 3.146 to 3.418 ns
    * - tt_025C_1v80
-     - 1.732 to 1.851 ns
-     - 1.660 to 2.054 ns
+     - 1.739 to 1.879 ns
+     - 1.663 to 2.099 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.145 to 1.216 ns
-     - 1.089 to 1.357 ns
-     - 1.163 to 1.234 ns
+     - 1.150 to 1.241 ns
+     - 1.099 to 1.374 ns
+     - 1.166 to 1.258 ns
 
 .. list-table:: clk_afe
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R7)
-     - All sinks from the pin (make handoff on R7)
-     - Port registers with the driver (make check-clocks on R7)
+     - Port registers from the pin (make handoff on R10)
+     - All sinks from the pin (make handoff on R10)
+     - Port registers with the driver (make check-clocks on R10)
    * - ss_100C_1v60
-     - 3.106 to 3.250 ns
-     - 3.106 to 3.342 ns
-     - 3.157 to 3.300 ns
+     - 3.157 to 3.323 ns
+     - 3.157 to 3.393 ns
+     - 3.207 to 3.373 ns
    * - tt_025C_1v80
-     - 1.739 to 1.825 ns
-     - 1.739 to 1.846 ns
+     - 1.764 to 1.855 ns
+     - 1.761 to 1.872 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.168 to 1.228 ns
-     - 1.168 to 1.231 ns
-     - 1.184 to 1.244 ns
+     - 1.185 to 1.246 ns
+     - 1.175 to 1.250 ns
+     - 1.202 to 1.262 ns
 
 .. list-table:: pclk
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R7)
-     - All sinks from the pin (make handoff on R7)
-     - Port registers with the driver (make check-clocks on R7)
+     - Port registers from the pin (make handoff on R10)
+     - All sinks from the pin (make handoff on R10)
+     - Port registers with the driver (make check-clocks on R10)
    * - ss_100C_1v60
-     - 2.960 to 3.108 ns
-     - 2.922 to 3.130 ns
-     - 3.009 to 3.157 ns
+     - 3.078 to 3.331 ns
+     - 3.062 to 3.339 ns
+     - 3.127 to 3.380 ns
    * - tt_025C_1v80
-     - 1.619 to 1.703 ns
-     - 1.601 to 1.718 ns
+     - 1.682 to 1.829 ns
+     - 1.673 to 1.835 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.068 to 1.123 ns
-     - 1.049 to 1.128 ns
-     - 1.084 to 1.139 ns
+     - 1.104 to 1.202 ns
+     - 1.098 to 1.206 ns
+     - 1.121 to 1.218 ns
 
-In R7 the port registers of all three clocks lie inside the window with the assumed driver. From
-the pin, without that buffer, pclk's earliest port register is at 2.960 ns, 0.04 ns below it.
-The make handoff figures come from 262 clk_dsp, 80 clk_afe and 132 pclk port registers, and the
-clock tree paths from 5,533 clk_dsp, 758 clk_afe and 257 pclk sinks.
+In R10 the port registers of all three clocks lie inside the window, both from the pin and with the
+assumed driver. The earliest is pclk's at 3.078 ns from the pin, and the latest is clk_dsp's at
+3.418 ns with the driver. The make handoff figures come from 262 clk_dsp, 80 clk_afe and 132 pclk
+port registers, and the clock tree paths from 5,533 clk_dsp, 758 clk_afe and 257 pclk sinks.
 
 Ports
 -----
@@ -139,11 +139,18 @@ output delay is the part left to your logic after the pin. Every input is timed 
 loaded with 20 fF. Drive the pins at least that strongly and load the outputs no more, or time the
 boundary with the timing models.
 
-Pin positions are read from the hand-off abstract (make handoff on R7; its pins are those of R6's
-abstract). The position runs along the
-edge from the block's origin at its lower left corner: upwards on the west and east edges and
-eastwards on the north and south edges. The pins reach 0.8 um into the block on met3 and
-0.485 um on met2.
+Every output pin except ``scan_out[7:0]`` is driven by a ``sky130_fd_sc_hd__buf_8`` placed beside
+the pin. The buffer is named after the port with ``_pin`` (``txf_out_data_41_pin`` drives
+``txf_out_data[41]``), and the block's output drive is that buffer's. The scan outputs are driven
+by a ``sky130_fd_sc_hd__buf_4`` each (``scan_out_5_port_buffer``). On the framer bus the long wire
+from the pass-through registers ends on the buffer's input, not on the pin. That input has the worst
+slew of the design at ss_100C_1v60 in S14 (``txf_out_data_41_pin/A``, 0.962 ns against the limit of
+1.0 ns). In S12 the worst was the output pin ``txf_out_data[58]`` itself, at 0.995 ns.
+
+Pin positions are read from the hand-off abstract (make handoff on R10). They are the same as in
+R7. The position runs along the edge from the block's origin at its lower left corner: upwards on
+the west and east edges and eastwards on the north and south edges. The pins reach 0.8 um into the
+block on met3 and 0.485 um on met2.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -320,9 +327,9 @@ The flow inserts eight scan chains, stitched after placement. No chain crosses c
      - pclk
      - 257
 
-The lengths are those of the routed database of R7 (its chain list, 6,536 flops in all). The scan
-shift simulation, which holds test_mode and scan_en at 1, passes on that database (front page,
-section Closed and open).
+The lengths are those of the routed database of R10 (its chain list, 6,536 flops in all), the same
+as in R7. The scan shift simulation, which holds test_mode and scan_en at 1, passes on that
+database (front page, section Closed and open).
 
 In functional operation, hold ``scan_en`` and ``test_mode`` at 0. For scan shift the tester must
 meet the conditions of the shift mode, the only test mode that is timed:
@@ -360,65 +367,65 @@ estimates. The activity comes from a simulation without cell delays, so glitch p
      - Value
      - Run
    * - Total power
-     - 109.8 mW
-     - S12
+     - 111.2 mW
+     - S14
    * - SRAMs
      - 41.4 mW
-     - S12
+     - S14
    * - Clock network
-     - 18.0 mW (1,930 buffers, inverters and gates)
-     - S12
+     - 19.1 mW (1,995 buffers, inverters and gates)
+     - S14
    * - Leakage
      - 0.06 mW
-     - S12
+     - S14
    * - Static IR drop, VDD
-     - 0.336% (6.05 mV), at clk_dsp_tree_0
-     - S12
+     - 0.352% (6.34 mV), at clk_dsp_tree_10
+     - S14
    * - Static IR drop, VSS
-     - 0.335% (6.02 mV), at clk_dsp_tree_3
-     - S12
+     - 0.354% (6.37 mV), at clk_dsp_tree_9
+     - S14
 
 The drop was computed with ideal supplies at both ends of every met5 strap: 62 points for VDD and 64
 for VSS, at x = 1.00 um on the west edge and x = 2304.98 um on the east edge. The straps are 3.2 um
 wide, run east to west, and repeat every 54.4 um for each supply. The block uses about 12% of the
-3% static limit per rail (0.34% of VDD on the worse rail, VDD). Your grid's drop up to the strap ends adds to it, so with
-3% for the whole chip your grid may drop up to about 2.65% at the strap ends. The figures hold only
-if you connect every strap at both ends. Signals do not use met5, and the abstract blocks every
-layer over the whole block, so you route nothing across it.
+3% static limit per rail (0.35% of VDD on the worse rail, VSS). Your grid's drop up to the strap
+ends adds to it, so with 3% for the whole chip your grid may drop up to about 2.65% at the strap
+ends. The figures hold only if you connect every strap at both ends. Signals do not use met5, and
+the abstract blocks every layer over the whole block, so you route nothing across it.
 
 SRAM timing estimates
 ---------------------
 
 The SRAM Liberty is typical only. The flow and sign-off use copies scaled by 1.3 at ss_100C_1v60
 and by 0.8 at ff_n40C_1v95, so every figure that rests on the macro's timing is an estimate. The
-worst slacks in func on paths that start or end at a macro, timed by OpenSTA on R7's database with
-S12's parasitics of each corner and the func constraints, are below. The worst path into an SRAM
-input at ss_100C_1v60 is S12's worst setup path (accumulate_first into u_delay2's addr0[6], +0.057
-ns), and the minimum periods are S12's own:
+worst slacks in func on paths that start or end at a macro, timed by OpenSTA on R10's database with
+S14's parasitics of each corner and the func constraints, are below. The worst path into an SRAM
+input at ss_100C_1v60 is S14's worst setup path (accumulate_first into u_delay2's addr0[6], +0.325
+ns), and the minimum periods are S14's own:
 
 .. list-table::
    :header-rows: 1
 
-   * - Path (R7, func)
+   * - Path (R10, func)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - SRAM read data to capture register, setup
-     - +3.291 ns
-     - +4.568 ns
-     - +5.101 ns
+     - +2.951 ns
+     - +4.410 ns
+     - +5.001 ns
    * - SRAM read data to capture register, hold
-     - +6.560 ns
-     - +6.622 ns
-     - +6.691 ns
+     - +6.714 ns
+     - +6.757 ns
+     - +6.765 ns
    * - Into SRAM inputs, setup
-     - +0.057 ns
-     - +6.033 ns
-     - +8.584 ns
+     - +0.325 ns
+     - +6.182 ns
+     - +8.683 ns
    * - Into SRAM inputs, hold
-     - +1.222 ns
-     - +0.575 ns
-     - +0.346 ns
+     - +0.634 ns
+     - +0.255 ns
+     - +0.144 ns
    * - Minimum period at the SRAM clock
      - +11.005 ns
      - +11.542 ns
@@ -427,11 +434,10 @@ ns), and the minimum periods are S12's own:
 The macro's read data is held only briefly after the next rising edge, and its Liberty has no arc
 for that, so timing analysis cannot see the hazard. Each capture register therefore sits against
 the macro's data pins and is clocked within 0.3 ns of the macro, whose clock pins have a clock
-buffer each. In R7 the SRAM groups span 0.087 to 0.189 ns at ss_100C_1v60 for five macros and
-0.483 ns for u_lms_v, which misses the limit (its latest captures, p1_rdata south of the macro,
-hang on a branch from its far side), and 0.033 to 0.187 ns at ff_n40C_1v95 (make check-clocks on
-R7). The SRAM clock pins count among the sinks
-of the timing models' clock tree paths.
+buffer each. In R10 the SRAM groups span 0.131 to 0.288 ns at ss_100C_1v60 for five macros and
+0.394 ns for u_delay0, which misses the limit (its clock pins at 3.491 and 3.745 ns, its captures
+at 3.366 to 3.761 ns), and 0.044 to 0.149 ns at ff_n40C_1v95 (make check-clocks on R10). The SRAM
+clock pins count among the sinks of the timing models' clock tree paths.
 
 Timing models
 -------------
@@ -462,18 +468,18 @@ sign-off's parasitics are missing or older than the database. You rebuild everyt
    make handoff    # the views, each checked as below
 
 ``HANDOFF`` selects another folder, ``HANDOFF_PARASITICS`` another folder of sign-off's parasitics
-and ``HANDOFF_THREADS`` the threads of each OpenROAD session (4 by default). On R7 the whole target
-took 611 s with 8 threads.
+and ``HANDOFF_THREADS`` the threads of each OpenROAD session (4 by default). On R10 the whole target
+took 524 s with 6 threads.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Size (R7)
+     - Size (R10)
      - Content
      - Checked by make handoff
    * - ``bodkin_xpic.gds``
-     - 122,491,790 bytes
+     - 122,642,384 bytes
      - Stream of the block with the kit's SRAM layout merged
      - Copied unchanged from the flow's stream, which sign-off's DRC and LVS read
    * - ``bodkin_xpic.lef``
@@ -481,25 +487,25 @@ took 611 s with 8 threads.
      - Abstract: 365 signal pins on met2 and met3, VDD and VSS on met5, every layer blocked
      - Read with the platform's LEF, its pins compared with both netlists by name and direction
    * - ``bodkin_xpic.v``
-     - 11.7 MB
-     - Netlist without supplies or physical-only cells, 104,952 instances
+     - 11.8 MB
+     - Netlist without supplies or physical-only cells, 105,432 instances
      - Read and linked, its 365 ports compared with the abstract
    * - ``bodkin_xpic.pwr.v``
-     - 47.8 MB
-     - Netlist with VDD and VSS and every cell, 421,202 instances
+     - 47.9 MB
+     - Netlist with VDD and VSS and every cell, 421,236 instances
      - Read and linked, its 367 ports compared with the abstract
    * - ``bodkin_xpic_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``, ``_ff_n40C_1v95.spef``
-     - 103.2 to 104.8 MB
+     - 103.5 to 105.1 MB
      - Sign-off's extraction of each corner: maximum RC, nominal and minimum RC
-     - Read into the database: one net for each of the 101,070 routed nets, no unknown name, and
-       total capacitance falling from slow to fast (670.2, 616.2 and 549.3 pF)
+     - Read into the database: one net for each of the 101,316 routed nets, no unknown name, and
+       total capacitance falling from slow to fast (673.4, 619.3 and 552.0 pF)
    * - ``bodkin_xpic.func.sdc``, ``bodkin_xpic.shift.sdc``
-     - 143.7 and 153.5 kB
+     - 144.1 and 153.7 kB
      - Constraints of each mode, with the budgets resolved to reference registers
      - Read in a fresh session on the netlist: every query matches, and the file writes back
        unchanged
    * - ``bodkin_xpic_func_<corner>.lib``, ``bodkin_xpic_shift_<corner>.lib``
-     - 273.5 to 273.6 kB
+     - 273.5 to 273.9 kB
      - Timing model of each mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
      - Read with the Liberty reader. The clock tree paths of each clock equal its earliest and
        latest sink in the database, with the same corner and parasitics, within 0.002 ns, and the
@@ -513,7 +519,7 @@ a model checked against another corner's parasitics, and missing or older sign-o
 What was not checked
 --------------------
 
-- Metal density. S12's DRC ran without it.
+- Metal density. S14's DRC ran without it.
 - The SRAM's internals. LVS treats the macros as the kit's black boxes, and their timing is the
   typical Liberty, scaled.
 - The stream against the abstract. The LEF is written from the database and is not compared with
@@ -524,6 +530,9 @@ What was not checked
   that they read back unchanged, and sign-off judges the source constraints.
 - Capture timing (test_mode at 1, scan_en at 0) and the settling of scan_en and test_mode. The
   40 ns allowance above is a requirement, not a measured figure.
-- The open items of R7 (front page, section Closed and open), from make check-clocks: 76 clk_dsp
-  flops outside 0.3 ns of their mean at ss_100C_1v60 (latest 3.647 ns against a mean of 3.270) and
-  the u_lms_v SRAM group at ss_100C_1v60 (0.483 ns against 0.3). Sign-off S12 passes every check.
+- The open items of R10 (front page, section Closed and open), from make check-clocks at
+  ss_100C_1v60. The unscheduled clk_dsp flops with the port registers spread over 0.749 ns against
+  0.6 (earliest u_tracker2.energy[16] at 3.012 ns, latest u_delay0.p0_rdata[1] at 3.761 ns), and
+  the u_delay0 SRAM group over 0.394 ns against 0.3. Both come from u_delay0's clock pin clk1,
+  which arrives late, and from its captures, which the tree stage delayed to meet it. Sign-off S14
+  passes every check.

@@ -31,7 +31,8 @@ R10 took 8,116 s in all, while other runs shared the machine. Its own sign-off, 
 **SIGNOFF PASS, 28 passed**; not applicable: lock (the clone has no locked limits beside it;
 make test checks the lock), frozen, rebuilt, levels, faults, record. The four-state check, the
 scan shift simulation of all eight chains and the floorplan check (23 of 23) passed. make
-check-clocks failed on two items at ss_100C_1v60 and passed at ff_n40C_1v95. Up to global routing
+check-clocks failed on two items at ss_100C_1v60 and passed at ff_n40C_1v95, so the make target
+itself ended with ``signoff: FAIL`` (exit 2) after sign-off's own PASS. Up to global routing
 R10 repeats trial C22: its tree-stage and global-route logs give the same padding, SRAM group
 figures, repair and antenna counts.
 
@@ -217,7 +218,8 @@ against 0.483), the windows' margins and the output pins, and is worse in the cl
 Hand-off and ECO
 ~~~~~~~~~~~~~~~~
 
-make handoff ran on R10 with S14's parasitics (doc/integration.rst).
+make handoff ran on R10 with S14's parasitics in 524 s at 6 threads, and every view was checked as it
+was read (doc/integration.rst).
 
 R10 was built before the ECO stage joined make (commit bfc00e1). The stage was run on a copy of
 R10's routed database from a clone of that commit, 4 threads, 918 s. Its own extraction read hold
