@@ -18,9 +18,9 @@ stand with their figures below and in signoff/pending, so the block is not yet s
 its targets, and `signoff run --release` was not run.
 
 Main differs from the release commit by the ECO stage between routing and the final database
-(commit bfc00e1) and by documents. On R10's routed database that stage adds one hold buffer
-(runs/release_1_3.rst), so `make signoff` on main builds R10's layout with that buffer, which has
-not been signed off.
+(commit bfc00e1), a fault case of the clock check and documents. On R10's routed database that
+stage adds one hold buffer (runs/release_1_3.rst), so `make signoff` on main builds R10's layout
+with that buffer, which has not been signed off.
 
 ![Routed layout](runs/routed.png)
 
