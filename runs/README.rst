@@ -616,6 +616,28 @@ count standard cells without taps and macros.
      - not counted
      - 
      - clock_calibration.rst
+   * - C26
+     - as C22, a late SRAM pin hung one stage higher and pins sized before the captures, on C19's placement
+     - Clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not counted
+     - 
+     - clock_calibration.rst
+   * - G15
+     - as C26
+     - Global route
+     - -0.245
+     - -58.2
+     - +0.062 at ff
+     - 0
+     - 
+     - not counted
+     - 
+     - clock_calibration.rst
    * - R7
      - 8c76b0f (as C15), make signoff from a clean clone
      - GDS, sign-off S11 and S12, project scripts

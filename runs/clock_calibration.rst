@@ -262,3 +262,43 @@ clk_afe port registers lie 0.11 ns above the window at global route. In R8 the c
 down by 0.19 to 0.21 ns from global route to extraction, and the padding target assumes the same.
 C25's tree-stage log equals R9's line for line in padding, insertion and slack, although R9 ran its
 own synthesis and placement at 8 threads.
+
+After R10: bringing a late SRAM pin forward
+-------------------------------------------
+
+R10 missed on u_delay0 (runs/release_1_3.rst): the second SRAM pass had delayed the group's captures
+to a clock pin, clk1, that was late on the trial route and later still after extraction. Trial
+C26 (C19's placement, 6 threads, code not in make) changes that pass in two ways. A pin that stays
+more than 0.05 ns late after sizing has its buffer hung one stage higher and is then sized or
+delayed back, and the pins are sized before the captures are balanced. On the trial route
+u_delay0's clk1 moved from the net of clk_dsp_tree_0_0_1_2 to that stage's input net, and came
+from 3.529 ns to 3.191 ns.
+
+At global route (G15), against R10's own global route (G13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - G13 (C22, R10)
+     - G15 (C26)
+   * - u_delay0 group
+     - 3.409 to 3.536, spread 0.127
+     - 3.299 to 3.548, spread 0.249
+   * - u_lms_v group
+     - 0.244
+     - 0.310 (captures 3.223 to 3.532)
+   * - Other SRAM groups
+     - 0.114 to 0.206
+     - 0.172 to 0.207
+   * - clk_dsp unscheduled flops, spread
+     - 0.445
+     - 0.431
+   * - Worst setup, hold at global route
+     - -0.235, +0.058
+     - -0.245, +0.062
+
+u_delay0's latest sink stayed at 3.55 ns, and with the pins sized first, u_lms_v's late capture
+(3.532 ns) was no longer matched by its pins. C26 was not routed. It does not show whether R10's
+jump of u_delay0's clk1 after extraction (+0.2 ns over global route) would recur. The next step is a
+pass that judges each SRAM pin against the clock's unscheduled mean as well as its own captures.
