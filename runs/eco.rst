@@ -305,3 +305,92 @@ session, with pin access alone at about 7 minutes. That retry in make, the anten
 routing and the reading of 6_1_eco_unroute.txt were not exercised, since no run needed them.
 Sign-off ran eight of its checks on E8 only, and none on E9. DRC, LVS, power, IR drop and the
 netlist checks were not run on either result.
+
+E10: correlation with sign-off on release run R10
+-------------------------------------------------
+
+On R10's routed database the stage's own extraction read hold at -0.003 ns at the fast corner,
+where sign-off S14 read +0.037 ns, and the round added a hold buffer that the layout did not need.
+That extraction uses the platform's rules for one corner and reads the same SPEF at both. Three
+scripts now give the stage sign-off's view of the database:
+
+- flow/extract.tcl extracts one corner in a session of its own, with the kit's OpenRCX rules
+  (max for slow, nom for tt, min for fast) and the cut resistances of sign-off.
+- flow/eco_timing.tcl times one mode at one corner in a session of its own, with only that
+  corner's Liberty, the SPEF of that corner and the mode's SDC, and writes one line of figures.
+- flow/eco_compare.py reads the figures of every mode and corner before and after a round, prints
+  them side by side and fails if a setup or hold WNS is lower after, at 1 ps resolution, or if a
+  file is missing.
+
+You call them with the inputs in the environment:
+
+.. code-block:: text
+
+   EXTRACT_ODB=5_route.odb EXTRACT_CORNER=slow EXTRACT_SPEF=slow.spef \
+       openroad -no_splash -no_init -threads 2 -exit flow/extract.tcl
+   TIMING_ODB=5_route.odb TIMING_SPEF=slow.spef TIMING_CORNER=ss_100C_1v60 TIMING_MODE=func \
+       TIMING_OUT=before/func.ss_100C_1v60.txt BODKIN_ROOT=$PWD \
+       openroad -no_splash -no_init -threads 2 -exit flow/eco_timing.tcl
+   python3 flow/eco_compare.py before after
+
+The figures file is named MODE.CORNER.txt, and its line gives setup WNS, setup TNS, hold WNS and
+hold TNS in ns with the worst setup and hold endpoints. The figures cover every path group, and
+recovery and removal count as setup and hold, as in sign-off (S14's worst shift path is a recovery
+check). Each script stops with an error on a missing input, an unknown corner or mode, or a figure
+that does not read as a number, and eco_timing.tcl also stops when it finds no path.
+tests/cases/eco/run.sh runs the comparison on R10's figures against themselves (pass), against a
+copy with func hold at ff_n40C_1v95 2 ps lower (must fail) and against a copy with one file
+missing (must fail).
+
+E10 ran the scripts on R10's 6_final.odb and 5_route.odb, two sessions of 2 threads at a time.
+The run folder is build/eco_corr. An extraction took 25 to 27 s and a timing session 33 to 50 s.
+Both SPEFs of 6_final.odb are the same as S14's, byte for byte apart from the date line, and so
+are the figures, to the last digit of S14's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS, E10 (ns)
+     - Setup WNS, S14 (ns)
+     - Hold WNS, E10 (ns)
+     - Hold WNS, S14 (ns)
+   * - func ss_100C_1v60
+     - +0.3250
+     - +0.325
+     - +0.2011
+     - +0.201
+   * - func ff_n40C_1v95
+     - +5.0009
+     - +5.001
+     - +0.0368
+     - +0.037
+   * - shift ss_100C_1v60
+     - +8.4171
+     - +8.417
+     - +0.2011
+     - +0.201
+   * - shift ff_n40C_1v95
+     - +11.6828
+     - +11.683
+     - +0.0368
+     - +0.037
+
+TNS is 0 in every row. The worst endpoints are those of S14's reports, for example
+u_delay2.u_sram.u_macro/addr0[6] for func setup at ss_100C_1v60 and
+u_lms_v.p1_rdata[18]$_DFF_P_/SCD for hold at ff_n40C_1v95. The shift setup figures are recovery
+checks (core_ready_afe$_DFF_PN0_/RESET_B at ss_100C_1v60).
+
+5_route.odb, the stage's input, differs from 6_final.odb in its bytes but not in anything that
+extraction reads: its SPEFs match those of 6_final.odb at both corners, and all eight figures are
+the same. So there is no gap to explain between the stage's input and what sign-off times.
+
+Note that the cut resistances must be set. The database carries those of the platform's RC
+settings (mcon 9.249, via 4.5, via2 3.369, via3 0.377 and via4 0.0058 ohms per cut), and the kit's
+rule files give none. Extracted with those, the slow SPEF differs from S14's and func setup at
+ss_100C_1v60 reads +0.3295 ns, 4.5 ps above sign-off. flow/extract.tcl sets sign-off's values
+(mcon 9.3, via 4.5, via2 3.41, via3 3.41 and via4 0.38 ohms) before it extracts.
+
+What was not run. flow/eco.tcl and flow/eco.mk do not call these scripts yet, so no round has
+repaired on these figures. The tt corner of flow/extract.tcl and the stop on a timing session
+without paths were not exercised.

@@ -1,0 +1,30 @@
+#!/bin/sh
+# Fault cases of the ECO comparison
+#
+# Run from the project root: tests/cases/eco/run.sh
+# The figures in before/ are those of 6_final.odb of release run R10. The
+# comparison must pass against itself and must fail on worse/ (func hold WNS
+# at ff_n40C_1v95 2 ps lower) and on incomplete/ (shift at ff_n40C_1v95 missing).
+
+cases=tests/cases/eco
+compare="${PYTHON_EXE:-python3} flow/eco_compare.py"
+status=0
+
+echo "eco: before against itself, must pass"
+if ! $compare $cases/before $cases/before; then
+    echo "eco: FAIL, the comparison rejected equal figures"
+    status=1
+fi
+
+for fault in worse incomplete; do
+    echo "eco: before against $fault, must fail"
+    if $compare $cases/before $cases/$fault; then
+        echo "eco: FAIL, the comparison passed $fault"
+        status=1
+    fi
+done
+
+if [ $status -eq 0 ]; then
+    echo "eco: PASS, every case gave the expected verdict"
+fi
+exit $status
