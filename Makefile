@@ -133,7 +133,7 @@ CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/
 	flow/pre_cts.tcl flow/scan_stitch.tcl flow/gate_split.tcl flow/clock_tree.tcl flow/scan_ports.tcl flow/cts.tcl flow/sram_clocks.tcl flow/clock_report.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/sram_pins.tcl flow/geometry.tcl \
 	flow/bodkin_xpic.flow.sdc constraints/func.sdc
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/backend.mk \
-	flow/pre_global_route.tcl flow/post_global_route.tcl flow/sram_pins.tcl flow/geometry.tcl
+	flow/pre_global_route.tcl flow/bus_repeaters.tcl flow/post_global_route.tcl flow/sram_pins.tcl flow/geometry.tcl
 GDS_INPUTS := $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc flow/config.mk flow/backend.mk
 
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE

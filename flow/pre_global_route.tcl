@@ -32,6 +32,10 @@ set ::env(TNS_END_PERCENT) 5
 source $::env(BODKIN_ROOT)/flow/sram_pins.tcl
 sram_pins::guard_inputs
 sram_pins::guard_outputs 20.0
+
+# Repeaters on the framer bus
+source $::env(BODKIN_ROOT)/flow/bus_repeaters.tcl
+
 global_connect
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
