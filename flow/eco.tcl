@@ -1,11 +1,6 @@
 # ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set started [clock seconds]
-file delete $::env(RESULTS_DIR)/6_1_eco_retry
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -13,6 +8,15 @@ proc env_or {name default} {
     }
     return $default
 }
+
+set input [env_or ECO_INPUT 5_route.odb]
+set output [env_or ECO_OUTPUT 6_1_fill.odb]
+load_design $input 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set started [clock seconds]
+file delete $::env(RESULTS_DIR)/6_1_eco_retry
+puts "ECO: $input to $output"
 
 proc nanoseconds {seconds} {
     return [format %.3f [expr {$seconds * 1e9}]]
@@ -26,20 +30,15 @@ proc report_figures {when} {
         hold WNS [nanoseconds [sta::worst_slack_scene $fast min]] ns at fast"
 }
 
-# Extract in a session of its own. Extraction orders every wire into trees,
-# and the router misreads an ordered path that turns into a point with its
-# own extension: it joins the two segments into one (DRT-1010). The routed
-# database as the router wrote it holds single segments only.
-if {[env_var_equals ECO_STEP parasitics]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/6_1_eco_before.spef
-    exit
+# Read each corner's own extraction. The extraction runs in a session of its
+# own, because it orders every wire into trees and the router misreads an
+# ordered path that turns into a point with its own extension: it joins the
+# two segments into one (DRT-1010).
+set spef_slow $::env(ECO_SPEF_SLOW)
+set spef_fast $::env(ECO_SPEF_FAST)
+foreach spef [list $spef_slow $spef_fast] {
+    if {![file readable $spef]} { error "ECO: no parasitics $spef" }
 }
-
-# Read parasitics for each corner, by default those of the step above
-set spef_slow [env_or ECO_SPEF_SLOW $::env(RESULTS_DIR)/6_1_eco_before.spef]
-set spef_fast [env_or ECO_SPEF_FAST $spef_slow]
 proc read_parasitics {} {
     global spef_slow spef_fast
     read_spef -corner slow $spef_slow
@@ -52,6 +51,7 @@ report_figures before
 set slew_margin [env_or ECO_SLEW_MARGIN 0]
 set cap_margin [env_or ECO_CAP_MARGIN 0]
 set hold_margin [env_or ECO_HOLD_MARGIN 0]
+set hold_before [sta::worst_slack_scene [sta::find_scene fast] min]
 
 # Placement state of every instance, to find what the repair changed
 proc placement_state {} {
@@ -80,6 +80,41 @@ read_parasitics
 set fillers_removed [placement_state]
 set sizes_before [net_sizes]
 
+# Bring the clock sinks to their sets at the leaves. The flow's constraints
+# are read again for the clock arrival procedures that they load, which the
+# written 5_route.sdc lacks.
+set ::clock_tree_built 1
+source $::env(BODKIN_SDC)
+set_propagated_clock [all_clocks]
+source $::env(BODKIN_ROOT)/flow/clock_report.tcl
+source $::env(BODKIN_ROOT)/flow/skew_schedule.tcl
+source $::env(BODKIN_ROOT)/flow/clock_eco.tcl
+set clock_misses [clock_eco::run $::env(BODKIN_ROOT)/flow/skew_schedule.csv $spef_slow $spef_fast]
+if {[llength $clock_misses]} {
+    error "ECO: the clock ECO leaves [join $clock_misses {; }]"
+}
+
+# Keep the hold slack that the stage started from where the clock edits
+# moved it. This session leaves the test controls free, so its worst hold
+# slack can lie below the sign-off modes' figures, which are taken instead.
+set hold_reference [expr {$hold_before * 1e9}]
+set figures [glob -nocomplain [env_or ECO_FIGURES_BEFORE /nonexistent]/*.txt]
+if {[llength $figures]} {
+    set hold_reference 1e6
+    foreach file $figures {
+        set stream [open $file]
+        if {![regexp {hold_wns=(\S+)} [read $stream] line value] || ![string is double -strict $value]} {
+            error "ECO: no hold WNS in $file"
+        }
+        close $stream
+        set hold_reference [expr {min($hold_reference, $value)}]
+    }
+}
+if {[llength $clock_eco::edits] && $hold_reference > $hold_margin} {
+    set hold_margin [format %.4f [expr {$hold_reference + 0.0006}]]
+    puts "ECO: hold margin $hold_margin ns after [llength $clock_eco::edits] clock edits"
+}
+
 # Repair slew, capacitance and hold
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
@@ -104,9 +139,8 @@ dict for {name state} $fillers_removed {
 
 # Pass the database through when there is nothing to repair
 if {[llength $changed_cells] == 0 && $removed_cells == 0} {
-    puts "ECO: nothing to repair, 5_route.odb passes unchanged"
-    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
-    file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    puts "ECO: nothing to repair, $input passes unchanged"
+    file copy -force $::env(RESULTS_DIR)/$input $::env(RESULTS_DIR)/$output
     exit
 }
 puts "ECO: [llength $changed_cells] cells new or resized, $removed_cells removed"
@@ -353,15 +387,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# The constraints are unchanged
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "ECO: wrote 6_1_fill.odb and 6_1_fill.sdc after [expr {[clock seconds] - $started}] s"
-
-# Extract the result for the figures. The database is written already, so
-# the wires ordered by extraction stay in this session.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_eco_after.spef
-read_spef $::env(RESULTS_DIR)/6_1_eco_after.spef
-report_figures after
+# Write the result
+write_db $::env(RESULTS_DIR)/$output
+puts "ECO: wrote $output after [expr {[clock seconds] - $started}] s"
