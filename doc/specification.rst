@@ -511,6 +511,16 @@ rows face their read data into a centre band and their write ports into outer ba
    * - East column, about 280 um
      - axis_out, apb_regs, pclk domain
 
+The pass-through bus runs from the framer inputs on one edge to the framer outputs on another, so
+its nets cross the macro field. Each output pin is driven by a buf_8 beside it, and before global
+routing every net of the bus, into the pass-through registers and out of them, is cut into
+segments with buf_8 repeaters placed in the framer channel where the net crosses it. A buf_8 at
+the slow corner drives 800 um of met1 with the next buf_8 (0.145 pF) to a 0.37 ns edge at its
+output, and the wire adds about 0.12 ns, so the far end sees 0.49 ns against the 0.8 ns aim for
+the bus and the 1.0 ns limit. A weaker driver reaches less in proportion to its drive resistance
+(a flop's Q about 130 um), so its first repeater stands beside it, and every segment is held to
+0.95 of the reach to allow for the move into the channel.
+
 Signals use met1 to met4. The grid is met1 rails, met4 straps outside the macros and met5 straps
 over everything, with the SRAM rings joined from met5. met5 runs east to west, so the block is fed
 at the met5 strap ends on its west and east edges. For IR analysis each SRAM draws 4 mW.
@@ -638,6 +648,46 @@ showed at global route, moved by the shift from global route to extraction of re
 
 Release run R10 came out at 3.146 to 3.418 ns on clk_dsp, 3.207 to 3.373 ns on clk_afe and 3.127
 to 3.380 ns on pclk with sign-off S14's parasitics.
+
+Clock ECO after routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage estimates a few long clock nets poorly, and in release run R10 the clk1 pin of
+u_delay0 came out 0.2 ns later after extraction than on global routes. The ECO stage therefore
+measures every clock sink on the routed database with its own extraction of each corner and
+corrects the residuals at the leaves. It works to aims inside the limits, so that sign-off's
+extraction does not tip a set over:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Limit
+     - Aim of the clock ECO
+   * - Unscheduled flops of a clock with its port registers, latest minus earliest
+     - 0.6 ns
+     - 0.53 ns
+   * - SRAM clock pins with their capture registers, spread and offset from the clock's mean
+     - 0.3 ns
+     - 0.23 ns
+
+The edits are, in this order: an SRAM clock pin's own buffer is hung from another tap of the same
+clock and sized (clkbuf_4, 8 or 16), the buffer standing beside the new tap; a leaf whose registers
+all lie early gets a buffer between it and its registers, and one whose registers all lie late
+loses the single-load delay buffer ahead of it; a leaf is hung from another tap with all its
+registers; and single registers move to a nearby leaf of the same clock gate. Every choice is
+timed before it is kept. An edit that would take a path through the moved sink below 0.45 ns of
+setup slack (or below its slack before, if that was less) at the slow corner is not made, and a
+register pin's slew at the slow corner is held to 0.2 ns or its slew before. Sign-off's clock-slew
+check covers register pins only, so an SRAM clock pin may take up to 0.4 ns. The schedule of
+flow/skew_schedule.csv and the SRAM groups' offset of 0 are realized, never changed, and the
+scheduled lane_products registers are left where the tree put them.
+
+The stage runs two rounds, each on a new extraction, and stops with an error that names the set
+when its estimate after the edits leaves a set beyond its limit. Hold repair in the round that
+follows the edits keeps the fast corner's worst hold slack of the sign-off modes at least where
+it was before the stage, and the stage fails if any setup or hold WNS of either sign-off mode at
+either corner is lower after it.
 
 The lane working copies have one ``clock_gate`` for each slot, so no register sits behind two
 gates.

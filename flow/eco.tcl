@@ -94,6 +94,14 @@ if {[llength $clock_misses]} {
     error "ECO: the clock ECO leaves [join $clock_misses {; }]"
 }
 
+# Estimate again before the repair, which stops with EST-0104 on cells
+# swapped and added outside it, then read the extraction back over the
+# nets that the clock edits left alone
+if {[llength $clock_eco::edits]} {
+    estimate_parasitics -placement
+    clock_eco::restore
+}
+
 # Keep the hold slack that the stage started from where the clock edits
 # moved it. This session leaves the test controls free, so its worst hold
 # slack can lie below the sign-off modes' figures, which are taken instead.
