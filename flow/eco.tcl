@@ -129,6 +129,31 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Bring setup back above the sign-off modes' worst slack before the stage.
+# Rerouted nets change their neighbours' coupling, and in trial E13 that took
+# func setup at ss from 0.325 to 0.317 ns on a path that no edit touched. The
+# repair sees the functional constraints with the test controls held, so it
+# works on sign-off's paths only, and it aims 15 ps above the reference.
+set setup_reference ""
+foreach file [glob -nocomplain [env_or ECO_FIGURES_BEFORE /nonexistent]/*.ss_100C_1v60.txt] {
+    set stream [open $file]
+    if {![regexp {setup_wns=(\S+)} [read $stream] line value] || ![string is double -strict $value]} {
+        error "ECO: no setup WNS in $file"
+    }
+    close $stream
+    set setup_reference [expr {$setup_reference eq "" ? $value : min($setup_reference, $value)}]
+}
+if {$setup_reference ne ""} {
+    set ::test_controls_free 0
+    source $::env(BODKIN_ROOT)/constraints/func.sdc
+    set_propagated_clock [all_clocks]
+    set setup_now [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+    puts [format "ECO: func setup WNS %.4f ns at slow against %.4f before the stage" $setup_now $setup_reference]
+    if {$setup_now < $setup_reference + 0.005} {
+        repair_timing -setup -setup_margin [format %.4f [expr {$setup_reference + 0.015}]] -verbose
+    }
+}
 report_figures repaired
 
 # Find the cells that the repair added, resized or moved
