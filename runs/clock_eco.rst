@@ -131,3 +131,108 @@ stage stopped as it must:
 
    Error: eco.tcl, 95 ECO: the clock ECO leaves SRAM group u_delay1.u_sram.u_macro spread 1.677 offset +0.085 at slow; SRAM group u_delay1.u_sram.u_macro spread 0.652 offset +0.043 at fast
    clock_eco: PASS, the clock ECO stopped on u_delay1.u_sram.u_macro
+
+E13 is the first whole stage: both rounds, with routing. Round 1 made X4's ten edits, found no
+hold to repair at its margin of 0.0374 ns, unrouted 14 touched nets and 72 kept nets with a
+clipped pin, and routed them to 0 violations and 0 antenna nets (962 s at 6 threads, 436 s of it
+in the router). Round 2 measured the routed result on its own extraction, found every set inside
+its aim and made no edit:
+
+.. list-table:: E13 after routing, on the stage's extraction (ns)
+   :header-rows: 1
+
+   * - Set
+     - ss
+     - ff
+   * - clk_dsp spread, unscheduled with ports
+     - 0.514 (3.067 to 3.581)
+     - 0.175
+   * - u_delay0 group, spread and offset
+     - 0.181, +0.153 (clk1 at 3.506)
+     - 0.062, +0.065
+   * - u_delay2 group
+     - 0.211, -0.025
+     - 0.086, +0.003
+   * - u_lms_v group
+     - 0.179, -0.055
+     - 0.069, -0.008
+
+make check-clocks on E13's result with those parasitics passed every item at both corners. The
+port windows stayed at 3.146 to 3.419 ns (clk_dsp), 3.207 to 3.373 (clk_afe) and 3.127 to 3.380
+(pclk). The worst register clock-pin slew at tt_025C_1v80, on a tt extraction of the same
+database, was 143.8 ps at u_lane_1_h.coef[168], the same pin and figure as S14 on R10.
+
+The stage itself failed on its comparison of the sign-off modes:
+
+.. code-block:: text
+
+   Mode   Corner                   Setup WNS            Setup TNS             Hold WNS             Hold TNS  Verdict
+   func   ss_100C_1v60     0.325 ->    0.317    0.000 ->    0.000    0.201 ->    0.201    0.000 ->    0.000  worse setup_wns
+   func   ff_n40C_1v95     5.001 ->    5.001    0.000 ->    0.000    0.037 ->    0.058    0.000 ->    0.000  ok
+   shift  ss_100C_1v60     8.417 ->    8.417    0.000 ->    0.000    0.201 ->    0.201    0.000 ->    0.000  ok
+   shift  ff_n40C_1v95    11.683 ->   11.686    0.000 ->    0.000    0.037 ->    0.054    0.000 ->    0.000  ok
+   FAIL func ss_100C_1v60 setup_wns 0.325 -> 0.317 ns at u_delay2.u_sram.u_macro/addr0[6]
+
+The worst path is the same before and after, from accumulate_first to u_delay2's addr0[6]. No
+cell on it changed and its own net kept its 247 wire segments, but the 0.32 pF net of _085976_
+gained 3 fF, which added 5 ps there and 8 ps along the path. The rerouted nets changed the
+coupling of their neighbours. The stage now repairs setup on the functional constraints (test
+controls held, so that only sign-off's paths count) to 15 ps above the sign-off modes' worst slack
+before the stage, whenever the session reads less than 5 ps above it (commit 4b52d39).
+
+E14 ran the stage of commit 4b52d39 on the same database, at 4 threads with the release run
+sharing the machine (1,697 s in all). Round 1 made the same ten edits. The setup check read func
+setup at the slow corner at 0.3250 ns, within 5 ps of the reference, so the repair resized one
+cell on the path into u_delay2's addr0[6] and took the session's figure to 0.411 ns. The round
+routed 86 nets to 0 violations (628 s in the router, 1,229 s for the round). Round 2 found every
+set inside its aims, func setup at 0.4142 ns, and nothing to repair, so it passed the database
+through. The comparison and both clock checks passed:
+
+.. code-block:: text
+
+   Mode   Corner                   Setup WNS            Setup TNS             Hold WNS             Hold TNS  Verdict
+   func   ss_100C_1v60     0.325 ->    0.414    0.000 ->    0.000    0.201 ->    0.201    0.000 ->    0.000  ok
+   func   ff_n40C_1v95     5.001 ->    5.001    0.000 ->    0.000    0.037 ->    0.058    0.000 ->    0.000  ok
+   shift  ss_100C_1v60     8.417 ->    8.417    0.000 ->    0.000    0.201 ->    0.201    0.000 ->    0.000  ok
+   shift  ff_n40C_1v95    11.683 ->   11.686    0.000 ->    0.000    0.037 ->    0.054    0.000 ->    0.000  ok
+   PASS no setup or hold WNS lower after the ECO, 4 modes and corners
+   clock_skew ss_100C_1v60: PASS
+   clock_skew ff_n40C_1v95: PASS
+
+.. list-table:: E14 against R10, on the stage's extraction (ns)
+   :header-rows: 1
+
+   * - Set
+     - R10 ss
+     - E14 ss
+     - R10 ff
+     - E14 ff
+   * - clk_dsp spread, unscheduled with ports
+     - 0.749
+     - 0.514
+     - 0.275
+     - 0.176
+   * - clk_dsp spread, ports and pass-through
+     - 0.273
+     - 0.272
+     - 0.091
+     - 0.091
+   * - u_delay0 group
+     - 0.394
+     - 0.185
+     - 0.149
+     - 0.063
+   * - u_delay2 group
+     - 0.239
+     - 0.211
+     - 0.086
+     - 0.086
+   * - u_lms_v group
+     - 0.288
+     - 0.179
+     - 0.114
+     - 0.069
+
+E13 and E14 were judged on the stage's own extraction, which equals sign-off's on R10 (E10). The
+release run that follows builds on a different route, since the framer bus repeaters change
+global routing, so its figures come from its own sign-off (runs/release_1_4.rst).

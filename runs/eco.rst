@@ -394,3 +394,6 @@ ss_100C_1v60 reads +0.3295 ns, 4.5 ps above sign-off. flow/extract.tcl sets sign
 What was not run. flow/eco.tcl and flow/eco.mk do not call these scripts yet, so no round has
 repaired on these figures. The tt corner of flow/extract.tcl and the stop on a timing session
 without paths were not exercised.
+
+The clock ECO that the stage now runs first, and its runs E11 to E14, are recorded in
+runs/clock_eco.rst.
