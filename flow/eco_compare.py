@@ -71,8 +71,10 @@ def main():
         cells = []
         for name in FIGURES:
             cells.append("%8.3f -> %8.3f" % (before[name], after[name]))
+        # Judge the change itself at 1 ps. Rounding each side first flagged a
+        # 0.2 ps change that crossed a rounding boundary (release run R11).
         lower = [name for name in ("setup_wns", "hold_wns")
-                 if picoseconds(after[name]) < picoseconds(before[name])]
+                 if picoseconds(after[name] - before[name]) <= -1]
         verdict = "worse " + ",".join(lower) if lower else "ok"
         print("%-6s %-13s %s %s %s %s  %s" % (mode, corner, *cells, verdict))
         for name in lower:

@@ -4,7 +4,10 @@
 # Run from the project root: tests/cases/eco/run.sh
 # The figures in before/ are those of 6_final.odb of release run R10. The
 # comparison must pass against itself and must fail on worse/ (func hold WNS
-# at ff_n40C_1v95 2 ps lower) and on incomplete/ (shift at ff_n40C_1v95 missing).
+# at ff_n40C_1v95 2 ps lower), below/ (func setup WNS at ss_100C_1v60 1.2 ps
+# lower) and incomplete/ (shift at ff_n40C_1v95 missing). The pair
+# boundary_before/ and boundary_after/ holds release run R11's shift setup at
+# ss_100C_1v60, 0.2 ps lower across a rounding boundary, and must pass.
 
 cases=tests/cases/eco
 compare="${PYTHON_EXE:-python3} flow/eco_compare.py"
@@ -16,7 +19,13 @@ if ! $compare $cases/before $cases/before; then
     status=1
 fi
 
-for fault in worse incomplete; do
+echo "eco: a change of 0.2 ps across a rounding boundary, must pass"
+if ! $compare $cases/boundary_before $cases/boundary_after; then
+    echo "eco: FAIL, the comparison rejected a change below 1 ps"
+    status=1
+fi
+
+for fault in worse below incomplete; do
     echo "eco: before against $fault, must fail"
     if $compare $cases/before $cases/$fault; then
         echo "eco: FAIL, the comparison passed $fault"
