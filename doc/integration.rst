@@ -7,12 +7,12 @@ asynchronous clocks and three resets, and join its supplies at the ends of its m
 the block does at its ports and registers is given in the interface description, and how it works
 in the specification. These notes give what the block needs from the chip and what it gives.
 
-Figures name the run that made them. R10 is the routed and streamed layout of release 1.3 and S14
-the sign-off run on it (see the document Runs and its record Release 1.3: runs R9 and R10).
-"make handoff on R10" means the hand-off views built from the database of R10 with the parasitics
-that S14 extracted. S14 gives SIGNOFF PASS. The project's own clock check still misses two of its
-targets, listed on the repository's front page (section Closed and open) and at the end of these
-notes.
+Figures name the run that made them. R12 is the routed and streamed layout of release 1.4 and S16
+the sign-off run on it (see the document Runs and its record Release 1.4: runs R11 and R12).
+"make handoff on R12" means the hand-off views built from the database of R12 with the parasitics
+that S16 extracted. S16 gives SIGNOFF PASS, and every item of the project's own clock check passes
+at both corners. Two thin margins remain open. They are listed on the repository's front page
+(section Closed and open) and at the end of these notes.
 
 Clocks
 ------
@@ -52,9 +52,10 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The trees are padded so that the registers at the ports see the same insertion delay as those of
-the neighbouring blocks. The specification's window is 3.0 to 3.5 ns at ss_100C_1v60. Port
-registers are the flops with a timed path from a data input or to a data output. The resets and
-the test ports are left out, because they reach nearly every flop.
+the neighbouring blocks, and the clock ECO of the ECO stage corrects the residuals at the leaves
+after routing. The specification's window is 3.0 to 3.5 ns at ss_100C_1v60. Port registers are the
+flops with a timed path from a data input or to a data output. The resets and the test ports are
+left out, because they reach nearly every flop.
 
 The port register figures are rising-edge arrivals, midway between early and late. The columns
 marked "from the pin" count from the block's clock pin, as the timing models do, and are nominal
@@ -67,66 +68,67 @@ SRAM clock pin of the clock, which the timing models carry as their clock tree p
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R10)
-     - All sinks from the pin (make handoff on R10)
-     - Port registers with the driver (make check-clocks on R10)
+     - Port registers from the pin (make handoff on R12)
+     - All sinks from the pin (make handoff on R12)
+     - Port registers with the driver (make check-clocks on R12)
    * - ss_100C_1v60
-     - 3.096 to 3.369 ns
-     - 2.962 to 3.711 ns
-     - 3.146 to 3.418 ns
+     - 3.105 to 3.396 ns
+     - 3.044 to 3.644 ns
+     - 3.170 to 3.461 ns
    * - tt_025C_1v80
-     - 1.739 to 1.879 ns
-     - 1.663 to 2.099 ns
+     - 1.747 to 1.895 ns
+     - 1.711 to 2.048 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.150 to 1.241 ns
-     - 1.099 to 1.374 ns
-     - 1.166 to 1.258 ns
+     - 1.159 to 1.254 ns
+     - 1.126 to 1.361 ns
+     - 1.180 to 1.275 ns
 
 .. list-table:: clk_afe
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R10)
-     - All sinks from the pin (make handoff on R10)
-     - Port registers with the driver (make check-clocks on R10)
+     - Port registers from the pin (make handoff on R12)
+     - All sinks from the pin (make handoff on R12)
+     - Port registers with the driver (make check-clocks on R12)
    * - ss_100C_1v60
-     - 3.157 to 3.323 ns
-     - 3.157 to 3.393 ns
-     - 3.207 to 3.373 ns
+     - 3.159 to 3.322 ns
+     - 3.159 to 3.395 ns
+     - 3.209 to 3.372 ns
    * - tt_025C_1v80
-     - 1.764 to 1.855 ns
-     - 1.761 to 1.872 ns
+     - 1.764 to 1.854 ns
+     - 1.760 to 1.873 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.185 to 1.246 ns
-     - 1.175 to 1.250 ns
-     - 1.202 to 1.262 ns
+     - 1.186 to 1.245 ns
+     - 1.174 to 1.250 ns
+     - 1.202 to 1.261 ns
 
 .. list-table:: pclk
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R10)
-     - All sinks from the pin (make handoff on R10)
-     - Port registers with the driver (make check-clocks on R10)
+     - Port registers from the pin (make handoff on R12)
+     - All sinks from the pin (make handoff on R12)
+     - Port registers with the driver (make check-clocks on R12)
    * - ss_100C_1v60
-     - 3.078 to 3.331 ns
-     - 3.062 to 3.339 ns
-     - 3.127 to 3.380 ns
+     - 3.138 to 3.310 ns
+     - 3.117 to 3.327 ns
+     - 3.187 to 3.358 ns
    * - tt_025C_1v80
-     - 1.682 to 1.829 ns
-     - 1.673 to 1.835 ns
+     - 1.713 to 1.817 ns
+     - 1.705 to 1.827 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.104 to 1.202 ns
-     - 1.098 to 1.206 ns
-     - 1.121 to 1.218 ns
+     - 1.124 to 1.195 ns
+     - 1.117 to 1.200 ns
+     - 1.140 to 1.211 ns
 
-In R10 the port registers of all three clocks lie inside the window, both from the pin and with the
-assumed driver. The earliest is pclk's at 3.078 ns from the pin, and the latest is clk_dsp's at
-3.418 ns with the driver. The make handoff figures come from 262 clk_dsp, 80 clk_afe and 132 pclk
-port registers, and the clock tree paths from 5,533 clk_dsp, 758 clk_afe and 257 pclk sinks.
+In R12 the port registers of all three clocks lie inside the window, both from the pin and with the
+assumed driver. The earliest is clk_dsp's at 3.105 ns from the pin, and the latest is also
+clk_dsp's, at 3.461 ns with the driver, 0.039 ns inside the limit. The make handoff figures come
+from 262 clk_dsp, 80 clk_afe and 132 pclk port registers, and the clock tree paths from 5,533
+clk_dsp, 758 clk_afe and 257 pclk sinks.
 
 Ports
 -----
@@ -142,13 +144,17 @@ boundary with the timing models.
 Every output pin except ``scan_out[7:0]`` is driven by a ``sky130_fd_sc_hd__buf_8`` placed beside
 the pin. The buffer is named after the port with ``_pin`` (``txf_out_data_41_pin`` drives
 ``txf_out_data[41]``), and the block's output drive is that buffer's. The scan outputs are driven
-by a ``sky130_fd_sc_hd__buf_4`` each (``scan_out_5_port_buffer``). On the framer bus the long wire
-from the pass-through registers ends on the buffer's input, not on the pin. That input has the worst
-slew of the design at ss_100C_1v60 in S14 (``txf_out_data_41_pin/A``, 0.962 ns against the limit of
-1.0 ns). In S12 the worst was the output pin ``txf_out_data[58]`` itself, at 0.995 ns.
+by a ``sky130_fd_sc_hd__buf_4`` each (``scan_out_5_port_buffer``). On the framer bus the wire from
+the pass-through registers ends on the buffer's input, not on the pin, and 197
+``sky130_fd_sc_hd__buf_8`` repeaters, placed in the framer channel before global routing, split it.
+In R12 the bus's worst slew at ss_100C_1v60 is 0.504 ns over its 1,093 load pins (the project's own
+script on S16's slow extraction), and the pass-through budgets hold with +3.199 ns from input to
+register and +3.357 ns from register to output. The worst slew of the design in S16 is 0.971 ns
+at ``place24867/A``, a repair buffer off the framer bus, against the limit of 1.0 ns. In
+S14 it was the input of ``txf_out_data_41_pin`` at the end of the bus, at 0.962 ns.
 
-Pin positions are read from the hand-off abstract (make handoff on R10). They are the same as in
-R7. The position runs along the edge from the block's origin at its lower left corner: upwards on
+Pin positions are read from the hand-off abstract (make handoff on R12). They are the same as in
+R10. The position runs along the edge from the block's origin at its lower left corner: upwards on
 the west and east edges and eastwards on the north and south edges. The pins reach 0.8 um into the
 block on met3 and 0.485 um on met2.
 
@@ -327,8 +333,8 @@ The flow inserts eight scan chains, stitched after placement. No chain crosses c
      - pclk
      - 257
 
-The lengths are those of the routed database of R10 (its chain list, 6,536 flops in all), the same
-as in R7. The scan shift simulation, which holds test_mode and scan_en at 1, passes on that
+The lengths are those of the routed database of R12 (its chain list, 6,536 flops in all), the same
+as in R10. The scan shift simulation, which holds test_mode and scan_en at 1, passes on that
 database (front page, section Closed and open).
 
 In functional operation, hold ``scan_en`` and ``test_mode`` at 0. For scan shift the tester must
@@ -367,23 +373,23 @@ estimates. The activity comes from a simulation without cell delays, so glitch p
      - Value
      - Run
    * - Total power
-     - 111.2 mW
-     - S14
+     - 111.6 mW
+     - S16
    * - SRAMs
      - 41.4 mW
-     - S14
+     - S16
    * - Clock network
-     - 19.1 mW (1,995 buffers, inverters and gates)
-     - S14
+     - 19.1 mW (1,999 buffers, inverters and gates)
+     - S16
    * - Leakage
      - 0.06 mW
-     - S14
+     - S16
    * - Static IR drop, VDD
-     - 0.352% (6.34 mV), at clk_dsp_tree_10
-     - S14
+     - 0.353% (6.35 mV), at clk_dsp_tree_10
+     - S16
    * - Static IR drop, VSS
-     - 0.354% (6.37 mV), at clk_dsp_tree_9
-     - S14
+     - 0.354% (6.38 mV), at clk_dsp_tree_9
+     - S16
 
 The drop was computed with ideal supplies at both ends of every met5 strap: 62 points for VDD and 64
 for VSS, at x = 1.00 um on the west edge and x = 2304.98 um on the east edge. The straps are 3.2 um
@@ -398,34 +404,35 @@ SRAM timing estimates
 
 The SRAM Liberty is typical only. The flow and sign-off use copies scaled by 1.3 at ss_100C_1v60
 and by 0.8 at ff_n40C_1v95, so every figure that rests on the macro's timing is an estimate. The
-worst slacks in func on paths that start or end at a macro, timed by OpenSTA on R10's database with
-S14's parasitics of each corner and the func constraints, are below. The worst path into an SRAM
-input at ss_100C_1v60 is S14's worst setup path (accumulate_first into u_delay2's addr0[6], +0.325
-ns), and the minimum periods are S14's own:
+worst slacks in func on paths that start or end at a macro, timed by OpenSTA on R12's database with
+S16's parasitics of each corner and the func constraints, are below. The worst path into an SRAM
+input at ss_100C_1v60 runs from accumulate_first into u_delay2's addr0[6] at +0.376 ns. S16's worst
+setup path lies outside the macros (u_lane_2_h.sample_held[19] into u_lane_2_v.term_q[18], +0.348
+ns). The minimum periods are S16's own:
 
 .. list-table::
    :header-rows: 1
 
-   * - Path (R10, func)
+   * - Path (R12, func)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - SRAM read data to capture register, setup
-     - +2.951 ns
-     - +4.410 ns
-     - +5.001 ns
+     - +3.042 ns
+     - +4.456 ns
+     - +5.030 ns
    * - SRAM read data to capture register, hold
-     - +6.714 ns
-     - +6.757 ns
-     - +6.765 ns
+     - +6.727 ns
+     - +6.751 ns
+     - +6.762 ns
    * - Into SRAM inputs, setup
-     - +0.325 ns
-     - +6.182 ns
-     - +8.683 ns
+     - +0.376 ns
+     - +6.198 ns
+     - +8.697 ns
    * - Into SRAM inputs, hold
-     - +0.634 ns
-     - +0.255 ns
-     - +0.144 ns
+     - +0.871 ns
+     - +0.392 ns
+     - +0.234 ns
    * - Minimum period at the SRAM clock
      - +11.005 ns
      - +11.542 ns
@@ -434,10 +441,10 @@ ns), and the minimum periods are S14's own:
 The macro's read data is held only briefly after the next rising edge, and its Liberty has no arc
 for that, so timing analysis cannot see the hazard. Each capture register therefore sits against
 the macro's data pins and is clocked within 0.3 ns of the macro, whose clock pins have a clock
-buffer each. In R10 the SRAM groups span 0.131 to 0.288 ns at ss_100C_1v60 for five macros and
-0.394 ns for u_delay0, which misses the limit (its clock pins at 3.491 and 3.745 ns, its captures
-at 3.366 to 3.761 ns), and 0.044 to 0.149 ns at ff_n40C_1v95 (make check-clocks on R10). The SRAM
-clock pins count among the sinks of the timing models' clock tree paths.
+buffer each. In R12 the SRAM groups of all six macros span 0.126 to 0.190 ns at ss_100C_1v60 and
+0.044 to 0.074 ns at ff_n40C_1v95 (make check-clocks on R12). u_delay0's group, which missed the
+limit in R10, spans 0.171 ns at ss_100C_1v60. The SRAM clock pins count among the sinks of the
+timing models' clock tree paths.
 
 Timing models
 -------------
@@ -468,18 +475,18 @@ sign-off's parasitics are missing or older than the database. You rebuild everyt
    make handoff    # the views, each checked as below
 
 ``HANDOFF`` selects another folder, ``HANDOFF_PARASITICS`` another folder of sign-off's parasitics
-and ``HANDOFF_THREADS`` the threads of each OpenROAD session (4 by default). On R10 the whole target
-took 524 s with 6 threads.
+and ``HANDOFF_THREADS`` the threads of each OpenROAD session (4 by default). On R12 the whole target
+took 515 s with 4 threads.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Size (R10)
+     - Size (R12)
      - Content
      - Checked by make handoff
    * - ``bodkin_xpic.gds``
-     - 122,642,384 bytes
+     - 122,587,772 bytes
      - Stream of the block with the kit's SRAM layout merged
      - Copied unchanged from the flow's stream, which sign-off's DRC and LVS read
    * - ``bodkin_xpic.lef``
@@ -488,19 +495,19 @@ took 524 s with 6 threads.
      - Read with the platform's LEF, its pins compared with both netlists by name and direction
    * - ``bodkin_xpic.v``
      - 11.8 MB
-     - Netlist without supplies or physical-only cells, 105,432 instances
+     - Netlist without supplies or physical-only cells, 104,793 instances
      - Read and linked, its 365 ports compared with the abstract
    * - ``bodkin_xpic.pwr.v``
-     - 47.9 MB
-     - Netlist with VDD and VSS and every cell, 421,236 instances
+     - 47.8 MB
+     - Netlist with VDD and VSS and every cell, 420,549 instances
      - Read and linked, its 367 ports compared with the abstract
    * - ``bodkin_xpic_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``, ``_ff_n40C_1v95.spef``
-     - 103.5 to 105.1 MB
+     - 103.4 to 105.0 MB
      - Sign-off's extraction of each corner: maximum RC, nominal and minimum RC
-     - Read into the database: one net for each of the 101,316 routed nets, no unknown name, and
-       total capacitance falling from slow to fast (673.4, 619.3 and 552.0 pF)
+     - Read into the database: one net for each of the 101,470 routed nets, no unknown name, and
+       total capacitance falling from slow to fast (673.2, 619.1 and 551.8 pF)
    * - ``bodkin_xpic.func.sdc``, ``bodkin_xpic.shift.sdc``
-     - 144.1 and 153.7 kB
+     - 145.0 and 154.6 kB
      - Constraints of each mode, with the budgets resolved to reference registers
      - Read in a fresh session on the netlist: every query matches, and the file writes back
        unchanged
@@ -519,7 +526,7 @@ a model checked against another corner's parasitics, and missing or older sign-o
 What was not checked
 --------------------
 
-- Metal density. S14's DRC ran without it.
+- Metal density. S16's DRC ran without it.
 - The SRAM's internals. LVS treats the macros as the kit's black boxes, and their timing is the
   typical Liberty, scaled.
 - The stream against the abstract. The LEF is written from the database and is not compared with
@@ -530,9 +537,8 @@ What was not checked
   that they read back unchanged, and sign-off judges the source constraints.
 - Capture timing (test_mode at 1, scan_en at 0) and the settling of scan_en and test_mode. The
   40 ns allowance above is a requirement, not a measured figure.
-- The open items of R10 (front page, section Closed and open), from make check-clocks at
-  ss_100C_1v60. The unscheduled clk_dsp flops with the port registers spread over 0.749 ns against
-  0.6 (earliest u_tracker2.energy[16] at 3.012 ns, latest u_delay0.p0_rdata[1] at 3.761 ns), and
-  the u_delay0 SRAM group over 0.394 ns against 0.3. Both come from u_delay0's clock pin clk1,
-  which arrives late, and from its captures, which the tree stage delayed to meet it. Sign-off S14
-  passes every check.
+- The open items of R12 (front page, section Closed and open). Every item of make check-clocks
+  passes at both corners, but the latest clk_dsp port registers (3.461 ns at ss_100C_1v60 with the
+  driver) lie 0.039 ns inside the 3.5 ns limit, where the release aimed at 0.05 ns of margin. The
+  worst slew of the design (``place24867/A``) has 0.029 ns of margin to the 1.0 ns limit. Sign-off
+  S16 passes every check.

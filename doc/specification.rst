@@ -646,8 +646,9 @@ showed at global route, moved by the shift from global route to extraction of re
      - 3.15 to 3.36 ns
      - 0.15 and 0.14 ns
 
-Release run R10 came out at 3.146 to 3.418 ns on clk_dsp, 3.207 to 3.373 ns on clk_afe and 3.127
-to 3.380 ns on pclk with sign-off S14's parasitics.
+Release run R12 came out at 3.170 to 3.461 ns on clk_dsp, 3.209 to 3.372 ns on clk_afe and 3.187
+to 3.358 ns on pclk with sign-off S16's parasitics. The clk_dsp window's late end lies 0.039 ns
+inside the limit, against the 0.11 ns that the table aims at (3.39 ns).
 
 Clock ECO after routing
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -682,6 +682,28 @@ count standard cells without taps and macros.
      - 105,426 placed, taps and diodes included
      - 49.41%
      - release_1_3.rst
+   * - R11
+     - 4b52d39 (R10's tree, framer bus repeaters, clock ECO), make signoff from a clean clone
+     - ECO stage, stopped by its comparison (0.2 ps across a rounding boundary); S15 on its ECO result completed by hand
+     - +0.413 extracted
+     - 0.00
+     - +0.052 at ff
+     - 0
+     - 0
+     - 104,789 placed, taps and diodes included
+     - 49.42%
+     - release_1_4.rst
+   * - R12
+     - 952315f (as R11, comparison judged on the change), make signoff from a clean clone
+     - GDS, sign-off S16, project scripts
+     - +0.348 extracted
+     - 0.00
+     - +0.054 at ff
+     - 0
+     - 0
+     - 104,787 placed, taps and diodes included
+     - 49.42%
+     - release_1_4.rst
 
 From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
 use placement parasitics and rows G the global routes' estimates. C1 and C3 ran on earlier
@@ -695,6 +717,6 @@ scaled by 1.3 for the slow corner.
 
 Rows R use extracted parasitics from sign-off once routed. Other records: trial_synthesis.rst
 (the choice of TAPS), signoff_first.rst (the first sign-off runs), clock_measure.rst (skew as
-spread), repeatability.rst (stage by stage against R7), eco.rst (the ECO stage, runs E1 to E9).
-routed.png is written by make picture from the final database of R10, and signoff.csv by signoff
-run --record (S14 on R10).
+spread), repeatability.rst (stage by stage against R7), eco.rst (the ECO stage, runs E1 to E10),
+clock_eco.rst (the clock ECO, trials X1 to X4 and runs E11 to E14). routed.png is written by make
+picture from the final database of R12, and signoff.csv by signoff run --record (S16 on R12).
