@@ -125,8 +125,12 @@ check-sources:
 	$(SIGNOFF) run signoff/bodkin_xpic.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources -j $(THREADS)
 
 # The test command of the README, run by CI
-test: check-sources ci-flow
-.PHONY: check-sources test
+# Reset assertions that reach another domain's registers
+check-resets:
+	BUILD=build/reset_domains tests/reset_domains/run.sh
+
+test: check-sources check-resets ci-flow
+.PHONY: check-sources check-resets test
 
 # Back end: scan chains and clock tree, routing, fill and GDS
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/backend.mk \
@@ -195,6 +199,7 @@ signoff: gds
 	@status=0; \
 	$(SIGNOFF) run signoff/bodkin_xpic.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	tests/fourstate/run.sh || status=1; \
+	BUILD=build/reset_domains tests/reset_domains/run.sh || status=1; \
 	tests/scan_shift/run.sh $(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks CLOCK_ODB=$(RESULTS)/6_final.odb \

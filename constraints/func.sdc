@@ -98,7 +98,7 @@ set_max_transition 1.0 [current_design]
 # Clock domain crossings
 # The three clocks are asynchronous. Samples cross from clk_afe into clk_dsp
 # through FIFOs whose Gray pointers cross both ways, and APB control and status
-# cross between pclk and clk_dsp by toggle handshakes and two-flop synchronizers.
+# cross between pclk and clk_dsp by four-phase handshakes and two-flop synchronizers.
 # clk_afe and pclk never meet. Each crossing is bounded by one clk_dsp period,
 # independent of the trees, and has no hold relation.
 foreach {from to} {clk_afe clk_dsp clk_dsp clk_afe pclk clk_dsp clk_dsp pclk} {

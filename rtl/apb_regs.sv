@@ -6,8 +6,7 @@ module apb_regs #(
     // pclk side
     input  logic                 pclk,
     input  logic                 prst_n,
-    input  logic                 hs_prst_n,
-    input  logic                 dsp_alive_p,
+    input  logic                 dsp_up_p,
     // Address bits 1:0 are ignored
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [11:0]          paddr,
@@ -22,9 +21,8 @@ module apb_regs #(
 
     // clk_dsp side
     input  logic                 clk_dsp,
-    input  logic                 hs_drst_n,
     input  logic                 drst_n,
-    input  logic                 fifo_drst_n,
+    input  logic                 afe_up,
 
     // Settings
     output logic                 settings_valid,
@@ -70,7 +68,8 @@ module apb_regs #(
     logic [3:0][7:0] delay_pending;
     logic [5:0]      clear_pending;
 
-    logic            bundle_toggle;
+    logic            bundle_armed;
+    logic            bundle_request;
     logic            bundle_ack_pclk;
     logic            bundle_launch;
     logic [11:0]     bundle_control;
@@ -82,14 +81,13 @@ module apb_regs #(
     logic [5:0]      request_word;
     logic            request_write;
     logic [31:0]     request_wdata;
-    logic            coef_toggle_pclk;
+    logic            coef_request;
     logic            coef_answer_pclk;
     logic            coef_launch;
     logic            coef_pending;
     logic            coef_wait;
-    logic            handshake_active;
 
-    logic            snapshot_toggle_pclk;
+    logic            snapshot_request_pclk;
     logic            snapshot_ack;
     logic            status_ready;
     logic [5:0]      status_flags;
@@ -119,17 +117,18 @@ module apb_regs #(
     logic            write_delay;
 
     // clk_dsp domain state
-    logic            bundle_toggle_dsp;
+    logic            bundle_request_dsp;
     logic            bundle_ack;
     logic            bundle_arrive;
     logic [11:0]     settings;
 
-    logic            coef_toggle_dsp;
-    logic            coef_seen;
+    logic            coef_request_dsp;
     logic            coef_answer;
+    logic            answer_armed;
     logic [31:0]     coef_answer_data;
 
-    logic            snapshot_toggle;
+    logic            snapshot_armed;
+    logic            snapshot_request;
     logic            snapshot_ack_dsp;
     logic            snapshot_ready;
     logic [5:0]      snapshot_flags;
@@ -161,7 +160,7 @@ module apb_regs #(
         end else if (is_ctrl) begin
             read_value = control_read;
         end else if (is_status) begin
-            read_value = {22'd0, status_ready, !dsp_alive_p, 2'd0, status_flags};
+            read_value = {22'd0, status_ready, !dsp_up_p, 2'd0, status_flags};
         end else if (is_delay) begin
             read_value = {20'd0, status_offset[delay_index], status_delay[delay_index]};
         end else begin
@@ -179,8 +178,8 @@ module apb_regs #(
     assign write_status = start && pwrite && is_status;
     assign write_delay = start && pwrite && is_delay && !access_error;
 
-    // Launch a coefficient request once both handshake ends are out of reset
-    assign coef_launch = coef_pending && dsp_alive_p && handshake_active;
+    // Launch a coefficient request once the last one has returned to idle
+    assign coef_launch = coef_pending && dsp_up_p && !coef_request && !coef_answer_pclk;
 
     // Run the transfer
     always_ff @(posedge pclk or negedge prst_n) begin
@@ -195,7 +194,7 @@ module apb_regs #(
             busy <= 1'b1;
             read_data <= '0;
             if (is_coef) begin
-                if (dsp_alive_p) begin
+                if (dsp_up_p) begin
                     coef_pending <= 1'b1;
                 end else begin
                     ready_out <= 1'b1;
@@ -209,7 +208,7 @@ module apb_regs #(
                 end
             end
         end else if (coef_pending || coef_wait) begin
-            if (!dsp_alive_p || (coef_wait && !handshake_active)) begin
+            if (!dsp_up_p) begin
                 coef_pending <= 1'b0;
                 coef_wait <= 1'b0;
                 ready_out <= 1'b1;
@@ -217,7 +216,7 @@ module apb_regs #(
             end else if (coef_launch) begin
                 coef_pending <= 1'b0;
                 coef_wait <= 1'b1;
-            end else if (coef_wait && (coef_answer_pclk == coef_toggle_pclk)) begin
+            end else if (coef_wait && coef_answer_pclk) begin
                 coef_wait <= 1'b0;
                 ready_out <= 1'b1;
                 if (!request_write) begin
@@ -237,13 +236,10 @@ module apb_regs #(
     assign pslverr = error_out;
 
     // Hold the coefficient request fields
-    always_ff @(posedge pclk or negedge prst_n) begin
-        if (!prst_n) begin
-            request_engine <= 1'b0;
-            request_word <= '0;
-            request_write <= 1'b0;
-            request_wdata <= '0;
-        end else if (start && is_coef) begin
+    // Data held for another clock has no reset, so that no reset changes it
+    // while the other side may take it.
+    always_ff @(posedge pclk) begin
+        if (start && is_coef) begin
             request_engine <= paddr[8];
             request_word <= paddr[7:2];
             request_write <= pwrite;
@@ -261,10 +257,16 @@ module apb_regs #(
     end
 
     // Collect changes for the next bundle
-    // A bundle is sent after the handshake reset ends, so send_pending resets
-    // to one. Writes in the launch cycle go into the following bundle.
-    always_ff @(posedge pclk or negedge hs_prst_n) begin
-        if (!hs_prst_n) begin
+    // A bundle is sent after either reset ends, so send_pending resets to one
+    // and is set again while the clk_dsp domain is in reset. Writes in the
+    // launch cycle go into the following bundle.
+    always_ff @(posedge pclk or negedge prst_n) begin
+        if (!prst_n) begin
+            send_pending <= 1'b1;
+            load_pending <= '0;
+            delay_pending <= '0;
+            clear_pending <= '0;
+        end else if (!dsp_up_p) begin
             send_pending <= 1'b1;
             load_pending <= '0;
             delay_pending <= '0;
@@ -287,18 +289,33 @@ module apb_regs #(
         end
     end
 
-    // Launch the control bundle when the last one is acknowledged
-    assign bundle_launch = send_pending && (bundle_toggle == bundle_ack_pclk);
+    // Launch the control bundle when the last handshake has returned to idle
+    // Each handshake is a four-phase request and acknowledge. A reset only ever
+    // lowers a request or an acknowledge, which the other end takes as a
+    // normal step. Every sender loads its data one cycle before it raises the
+    // request, so a reset at the loading edge cannot raise a request over data
+    // that it has half cleared.
+    assign bundle_launch = send_pending && dsp_up_p && !bundle_armed && !bundle_request && !bundle_ack_pclk;
 
-    always_ff @(posedge pclk or negedge hs_prst_n) begin
-        if (!hs_prst_n) begin
-            bundle_toggle <= 1'b0;
-            bundle_control <= ControlReset;
-            bundle_load <= '0;
-            bundle_delay <= '0;
-            bundle_clear <= '0;
-        end else if (bundle_launch) begin
-            bundle_toggle <= !bundle_toggle;
+    always_ff @(posedge pclk or negedge prst_n) begin
+        if (!prst_n) begin
+            bundle_armed <= 1'b0;
+            bundle_request <= 1'b0;
+        end else if (!dsp_up_p) begin
+            bundle_armed <= 1'b0;
+            bundle_request <= 1'b0;
+        end else begin
+            bundle_armed <= bundle_launch;
+            if (bundle_armed) begin
+                bundle_request <= 1'b1;
+            end else if (bundle_ack_pclk) begin
+                bundle_request <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge pclk) begin
+        if (bundle_launch) begin
             bundle_control <= control;
             bundle_load <= load_pending;
             bundle_delay <= delay_pending;
@@ -308,32 +325,27 @@ module apb_regs #(
 
     sync_2ff u_bundle_ack_sync (
         .clk  (pclk),
-        .rst_n(hs_prst_n),
+        .rst_n(prst_n),
         .d    (bundle_ack),
         .q    (bundle_ack_pclk)
     );
 
-    // Mark the handshake end active one cycle after its reset
-    always_ff @(posedge pclk or negedge hs_prst_n) begin
-        if (!hs_prst_n) begin
-            handshake_active <= 1'b0;
-        end else begin
-            handshake_active <= 1'b1;
-        end
-    end
-
-    // Toggle the coefficient request
-    always_ff @(posedge pclk or negedge hs_prst_n) begin
-        if (!hs_prst_n) begin
-            coef_toggle_pclk <= 1'b0;
+    // Raise the coefficient request and lower it once answered
+    always_ff @(posedge pclk or negedge prst_n) begin
+        if (!prst_n) begin
+            coef_request <= 1'b0;
+        end else if (!dsp_up_p) begin
+            coef_request <= 1'b0;
         end else if (coef_launch) begin
-            coef_toggle_pclk <= !coef_toggle_pclk;
+            coef_request <= 1'b1;
+        end else if (coef_answer_pclk) begin
+            coef_request <= 1'b0;
         end
     end
 
     sync_2ff u_coef_answer_sync (
         .clk  (pclk),
-        .rst_n(hs_prst_n),
+        .rst_n(prst_n),
         .d    (coef_answer),
         .q    (coef_answer_pclk)
     );
@@ -341,42 +353,49 @@ module apb_regs #(
     // Take each status snapshot
     sync_2ff u_snapshot_sync (
         .clk  (pclk),
-        .rst_n(hs_prst_n),
-        .d    (snapshot_toggle),
-        .q    (snapshot_toggle_pclk)
+        .rst_n(prst_n),
+        .d    (snapshot_request),
+        .q    (snapshot_request_pclk)
     );
 
-    always_ff @(posedge pclk or negedge hs_prst_n) begin
-        if (!hs_prst_n) begin
+    always_ff @(posedge pclk or negedge prst_n) begin
+        if (!prst_n) begin
             snapshot_ack <= 1'b0;
             status_ready <= 1'b0;
             status_flags <= '0;
             status_delay <= '0;
             status_offset <= '0;
-        end else if (snapshot_toggle_pclk != snapshot_ack) begin
-            snapshot_ack <= snapshot_toggle_pclk;
-            status_ready <= snapshot_ready;
-            status_flags <= snapshot_flags;
-            status_delay <= snapshot_delay;
-            status_offset <= snapshot_offset;
+        end else begin
+            snapshot_ack <= snapshot_request_pclk;
+            if (!dsp_up_p) begin
+                status_ready <= 1'b0;
+                status_flags <= '0;
+                status_delay <= '0;
+                status_offset <= '0;
+            end else if (snapshot_request_pclk && !snapshot_ack) begin
+                status_ready <= snapshot_ready;
+                status_flags <= snapshot_flags;
+                status_delay <= snapshot_delay;
+                status_offset <= snapshot_offset;
+            end
         end
     end
 
     // Receive the control bundle
     sync_2ff u_bundle_sync (
         .clk  (clk_dsp),
-        .rst_n(hs_drst_n),
-        .d    (bundle_toggle),
-        .q    (bundle_toggle_dsp)
+        .rst_n(drst_n),
+        .d    (bundle_request),
+        .q    (bundle_request_dsp)
     );
 
-    assign bundle_arrive = bundle_toggle_dsp != bundle_ack;
+    assign bundle_arrive = bundle_request_dsp && !bundle_ack;
 
-    always_ff @(posedge clk_dsp or negedge hs_drst_n) begin
-        if (!hs_drst_n) begin
+    always_ff @(posedge clk_dsp or negedge drst_n) begin
+        if (!drst_n) begin
             bundle_ack <= 1'b0;
         end else begin
-            bundle_ack <= bundle_toggle_dsp;
+            bundle_ack <= bundle_request_dsp;
         end
     end
 
@@ -409,10 +428,10 @@ module apb_regs #(
     assign cfg_mu_shift = settings[11:7];
 
     // Detect dropped sample pairs
-    // The drop toggle is cleared by rst_afe_n as well, so its edge detector
-    // shares that reset to avoid a false flag.
-    always_ff @(posedge clk_dsp or negedge fifo_drst_n) begin
-        if (!fifo_drst_n) begin
+    // rst_afe_n also clears the drop toggle. Its change is ignored while afe_up
+    // is low, and it cannot arrive before afe_up falls.
+    always_ff @(posedge clk_dsp or negedge drst_n) begin
+        if (!drst_n) begin
             drop_seen <= 1'b0;
         end else begin
             drop_seen <= fifo_drop_toggle_dsp;
@@ -421,7 +440,8 @@ module apb_regs #(
 
     // Set and clear the sticky flags
     // An event in the cycle of a clear sets its flag again.
-    assign flag_events = {event_delay_limit, event_stream_overflow, fifo_drop_toggle_dsp != drop_seen};
+    assign flag_events = {event_delay_limit, event_stream_overflow,
+                          afe_up && (fifo_drop_toggle_dsp != drop_seen)};
     assign flag_clears = bundle_arrive ? bundle_clear : 6'd0;
 
     always_ff @(posedge clk_dsp or negedge drst_n) begin
@@ -435,52 +455,69 @@ module apb_regs #(
     // Accept a coefficient request
     sync_2ff u_coef_sync (
         .clk  (clk_dsp),
-        .rst_n(hs_drst_n),
-        .d    (coef_toggle_pclk),
-        .q    (coef_toggle_dsp)
+        .rst_n(drst_n),
+        .d    (coef_request),
+        .q    (coef_request_dsp)
     );
 
-    always_ff @(posedge clk_dsp or negedge hs_drst_n) begin
-        if (!hs_drst_n) begin
-            coef_seen <= 1'b0;
+    always_ff @(posedge clk_dsp or negedge drst_n) begin
+        if (!drst_n) begin
             coef_req <= 1'b0;
             coef_engine <= 1'b0;
             coef_word <= '0;
             coef_write <= 1'b0;
             coef_wdata <= '0;
+            answer_armed <= 1'b0;
             coef_answer <= 1'b0;
-            coef_answer_data <= '0;
-        end else if (coef_toggle_dsp != coef_seen) begin
-            coef_seen <= coef_toggle_dsp;
-            coef_req <= 1'b1;
-            coef_engine <= request_engine;
-            coef_word <= request_word;
-            coef_write <= request_write;
-            coef_wdata <= request_wdata;
-        end else if (coef_req && coef_done) begin
-            coef_req <= 1'b0;
-            coef_answer <= !coef_answer;
+        end else begin
+            answer_armed <= coef_req && coef_done;
+            if (coef_request_dsp && !coef_req && !answer_armed && !coef_answer) begin
+                coef_req <= 1'b1;
+                coef_engine <= request_engine;
+                coef_word <= request_word;
+                coef_write <= request_write;
+                coef_wdata <= request_wdata;
+            end else if (coef_req && coef_done) begin
+                coef_req <= 1'b0;
+            end
+            if (answer_armed) begin
+                coef_answer <= 1'b1;
+            end else if (!coef_request_dsp) begin
+                coef_answer <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_dsp) begin
+        if (coef_req && coef_done) begin
             coef_answer_data <= coef_rdata;
         end
     end
 
-    // Send a status snapshot whenever the last one is acknowledged
+    // Send a status snapshot whenever the last one has returned to idle
     sync_2ff u_snapshot_ack_sync (
         .clk  (clk_dsp),
-        .rst_n(hs_drst_n),
+        .rst_n(drst_n),
         .d    (snapshot_ack),
         .q    (snapshot_ack_dsp)
     );
 
-    always_ff @(posedge clk_dsp or negedge hs_drst_n) begin
-        if (!hs_drst_n) begin
-            snapshot_toggle <= 1'b0;
-            snapshot_ready <= 1'b0;
-            snapshot_flags <= '0;
-            snapshot_delay <= '0;
-            snapshot_offset <= '0;
-        end else if (snapshot_toggle == snapshot_ack_dsp) begin
-            snapshot_toggle <= !snapshot_toggle;
+    always_ff @(posedge clk_dsp or negedge drst_n) begin
+        if (!drst_n) begin
+            snapshot_armed <= 1'b0;
+            snapshot_request <= 1'b0;
+        end else begin
+            snapshot_armed <= !snapshot_armed && !snapshot_request && !snapshot_ack_dsp;
+            if (snapshot_armed) begin
+                snapshot_request <= 1'b1;
+            end else if (snapshot_ack_dsp) begin
+                snapshot_request <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_dsp) begin
+        if (!snapshot_armed && !snapshot_request && !snapshot_ack_dsp) begin
             snapshot_ready <= core_ready;
             snapshot_flags <= flags;
             snapshot_delay <= delay_now;

@@ -44,14 +44,12 @@ module bodkin_xpic #(
 
     // Resets
     logic             drst_n;
-    logic             fifo_drst_n;
     logic             fifo_arst_n;
     logic             prst_n;
-    logic             hs_prst_n;
-    logic             hs_drst_n;
-    logic             dsp_alive_p;
     logic             fifo_raw_n;
-    logic             handshake_raw_n;
+    logic             afe_up;
+    logic             fifo_clear;
+    logic             dsp_up_p;
 
     // Sample crossing
     logic             core_ready_afe;
@@ -165,22 +163,19 @@ module bodkin_xpic #(
     logic [19:0]      copy_value_h;
     logic [19:0]      copy_value_v;
 
-    // Reset synchronizers: a crossing end is reset by both of its domains
+    // Reset synchronizers
+    // Every flop is cleared at once only by the reset of its own clock domain.
+    // Another domain's reset reaches it as a synchronized level, so that the
+    // flops that take such a state all see it change at one clock edge. The
+    // clk_afe side alone is cleared by both rst_afe_n and rst_dsp_n, because
+    // clk_afe can be stopped.
     assign fifo_raw_n = rst_dsp_n & rst_afe_n;
-    assign handshake_raw_n = rst_dsp_n & presetn;
 
     reset_sync u_rst_dsp (
         .clk       (clk_dsp),
         .rst_in_n  (rst_dsp_n),
         .test_mode (test_mode),
         .rst_out_n (drst_n)
-    );
-
-    reset_sync u_rst_fifo_dsp (
-        .clk       (clk_dsp),
-        .rst_in_n  (fifo_raw_n),
-        .test_mode (test_mode),
-        .rst_out_n (fifo_drst_n)
     );
 
     reset_sync u_rst_fifo_afe (
@@ -197,25 +192,22 @@ module bodkin_xpic #(
         .rst_out_n (prst_n)
     );
 
-    reset_sync u_rst_hs_apb (
-        .clk       (pclk),
-        .rst_in_n  (handshake_raw_n),
-        .test_mode (test_mode),
-        .rst_out_n (hs_prst_n)
+    // Bring rst_afe_n into clk_dsp and rst_dsp_n into pclk as levels
+    sync_2ff u_sync_afe_up (
+        .clk   (clk_dsp),
+        .rst_n (drst_n),
+        .d     (rst_afe_n),
+        .q     (afe_up)
     );
 
-    reset_sync u_rst_hs_dsp (
-        .clk       (clk_dsp),
-        .rst_in_n  (handshake_raw_n),
-        .test_mode (test_mode),
-        .rst_out_n (hs_drst_n)
-    );
+    assign fifo_clear = !afe_up;
 
-    reset_sync u_rst_alive (
-        .clk       (pclk),
-        .rst_in_n  (rst_dsp_n),
-        .test_mode (test_mode),
-        .rst_out_n (dsp_alive_p)
+    // No reset, so that presetn leaves the view of rst_dsp_n as it is
+    sync_2ff u_sync_dsp_up (
+        .clk   (pclk),
+        .rst_n (1'b1),
+        .d     (rst_dsp_n),
+        .q     (dsp_up_p)
     );
 
     // Sample capture and crossing
@@ -237,9 +229,10 @@ module bodkin_xpic #(
         .drop_toggle    (drop_toggle)
     );
 
-    sync_2ff u_sync_drop (
+    // Three stages, so that the toggle's reset arrives no earlier than afe_up
+    sync_2ff #(.STAGES(3)) u_sync_drop (
         .clk   (clk_dsp),
-        .rst_n (fifo_drst_n),
+        .rst_n (drst_n),
         .d     (drop_toggle),
         .q     (drop_toggle_dsp)
     );
@@ -251,7 +244,8 @@ module bodkin_xpic #(
         .wr_data  (fifo_wdata[0]),
         .wr_room  (fifo_room),
         .rd_clk   (clk_dsp),
-        .rd_rst_n (fifo_drst_n),
+        .rd_rst_n (drst_n),
+        .rd_clear (fifo_clear),
         .rd_pop2  (fifo_pop2),
         .rd_data0 (fifo_data0[0]),
         .rd_data1 (fifo_data1[0]),
@@ -265,7 +259,8 @@ module bodkin_xpic #(
         .wr_data  (fifo_wdata[1]),
         .wr_room  (),
         .rd_clk   (clk_dsp),
-        .rd_rst_n (fifo_drst_n),
+        .rd_rst_n (drst_n),
+        .rd_clear (fifo_clear),
         .rd_pop2  (fifo_pop2),
         .rd_data0 (fifo_data0[1]),
         .rd_data1 (fifo_data1[1]),
@@ -279,7 +274,8 @@ module bodkin_xpic #(
         .wr_data  (fifo_wdata[2]),
         .wr_room  (),
         .rd_clk   (clk_dsp),
-        .rd_rst_n (fifo_drst_n),
+        .rd_rst_n (drst_n),
+        .rd_clear (fifo_clear),
         .rd_pop2  (fifo_pop2),
         .rd_data0 (fifo_data0[2]),
         .rd_data1 (fifo_data1[2]),
@@ -293,7 +289,8 @@ module bodkin_xpic #(
         .wr_data  (fifo_wdata[3]),
         .wr_room  (),
         .rd_clk   (clk_dsp),
-        .rd_rst_n (fifo_drst_n),
+        .rd_rst_n (drst_n),
+        .rd_clear (fifo_clear),
         .rd_pop2  (fifo_pop2),
         .rd_data0 (fifo_data0[3]),
         .rd_data1 (fifo_data1[3]),
@@ -818,8 +815,7 @@ module bodkin_xpic #(
     apb_regs #(.TAPS(TAPS)) u_apb (
         .pclk                  (pclk),
         .prst_n                (prst_n),
-        .hs_prst_n             (hs_prst_n),
-        .dsp_alive_p           (dsp_alive_p),
+        .dsp_up_p              (dsp_up_p),
         .paddr                 (apb_paddr),
         .psel                  (apb_psel),
         .penable               (apb_penable),
@@ -829,9 +825,8 @@ module bodkin_xpic #(
         .pready                (apb_pready),
         .pslverr               (apb_pslverr),
         .clk_dsp               (clk_dsp),
-        .hs_drst_n             (hs_drst_n),
         .drst_n                (drst_n),
-        .fifo_drst_n           (fifo_drst_n),
+        .afe_up                (afe_up),
         .settings_valid        (settings_valid),
         .bundle_strobe         (bundle_strobe),
         .cfg_enable            (cfg_enable),

@@ -42,8 +42,8 @@ module fir_lane #(
     logic signed [19:0] product_qq;
     logic signed [19:0] product_iq;
     logic signed [19:0] product_qi;
-    logic signed [19:0] term_i;
-    logic signed [19:0] term_q;
+    logic signed [20:0] term_i;
+    logic signed [20:0] term_q;
     logic [25:0]        addend_i;
     logic [25:0]        addend_q;
     logic [25:0]        sum_i;
@@ -105,8 +105,8 @@ module fir_lane #(
             term_i <= '0;
             term_q <= '0;
         end else begin
-            term_i <= product_ii - product_qq;
-            term_q <= product_iq + product_qi;
+            term_i <= 21'(product_ii) - 21'(product_qq);
+            term_q <= 21'(product_iq) + 21'(product_qi);
         end
     end
 

@@ -132,6 +132,7 @@ module lms_engine #(
     logic signed [22:0] gradient_q;
 
     logic [3:0]         enter_pending;
+    logic [3:0]         enter_written;
     logic [3:0][3:0]    pending_slot;
     logic [3:0][2:0]    pending_frame;
     logic [1:0]         update_input;
@@ -141,8 +142,11 @@ module lms_engine #(
     logic [2:0]         pending_frame_now;
     logic               pending_hit;
     logic               early_update;
+    logic               written_now;
     logic               write_zero;
+    logic               keep_word;
     logic               read_zero;
+    logic               direct_enter_write;
 
     logic [4:0]         forward_age;
     logic [31:0]        history [4];
@@ -287,21 +291,34 @@ module lms_engine #(
     end
 
     // Record the entering slot of every tap shift
+    // An APB write to the entering word marks it written, so that the word stands
+    // through the updates that would otherwise clear it.
+    assign direct_enter_write = direct_write_go && enter_pending[coef_word[1:0]] &&
+                                (pending_slot[coef_word[1:0]] == coef_word[5:2]);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enter_pending <= '0;
+            enter_written <= '0;
             pending_slot <= '0;
             pending_frame <= '0;
         end else begin
             for (int input_index = 0; input_index < 4; input_index++) begin
                 if (shift_event[input_index]) begin
                     enter_pending[input_index] <= 1'b1;
+                    enter_written[input_index] <= 1'b0;
                     pending_slot[input_index] <= enter_slot[input_index];
                     pending_frame[input_index] <= frame_count;
                 end
             end
-            if (read_zero) begin
+            if (pending_hit && !early_update) begin
                 enter_pending[update_input] <= 1'b0;
+            end
+            if (pending_hit && tag[4].attach && coef_write) begin
+                enter_written[update_input] <= 1'b1;
+            end
+            if (direct_enter_write) begin
+                enter_written[coef_word[1:0]] <= 1'b1;
             end
         end
     end
@@ -317,8 +334,10 @@ module lms_engine #(
     assign pending_frame_now = shift_event[update_input] ? frame_count : pending_frame[update_input];
     assign pending_hit = tag[4].valid && pending_now && (pending_slot_now == update_slot);
     assign early_update = (tag[4].frame == pending_frame_now) || (tag[4].frame == pending_frame_now + 3'd1);
-    assign write_zero = pending_hit && early_update;
-    assign read_zero = pending_hit && !early_update;
+    assign written_now = enter_written[update_input] && !shift_event[update_input];
+    assign write_zero = pending_hit && early_update && !written_now;
+    assign keep_word = pending_hit && early_update && written_now;
+    assign read_zero = pending_hit && !early_update && !written_now;
 
     // Take a pending write-back of the same word in place of the stored one
     // The field is copied out first, because Icarus cannot index a struct member with a variable.
@@ -346,6 +365,9 @@ module lms_engine #(
         result_word = {updated_q, updated_i};
         if (write_zero) begin
             result_word = '0;
+        end
+        if (keep_word) begin
+            result_word = forward_word;
         end
         if (tag[4].attach && coef_write) begin
             result_word = coef_wdata;

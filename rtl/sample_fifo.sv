@@ -8,6 +8,7 @@ module sample_fifo (
     output logic        wr_room,
     input  logic        rd_clk,
     input  logic        rd_rst_n,
+    input  logic        rd_clear,
     input  logic        rd_pop2,
     output logic [19:0] rd_data0,
     output logic [19:0] rd_data1,
@@ -73,11 +74,15 @@ module sample_fifo (
 
     // Advance the read pointer by one pair
     // The read side moves two samples at a time, so it counts pairs to keep a
-    // single bit change per step in its Gray code.
+    // single bit change per step in its Gray code. A reset of the write side
+    // alone empties the read side synchronously, through rd_clear.
     assign rd_pairs_next = rd_pairs + 3'd1;
 
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
+            rd_pairs <= '0;
+            rd_gray <= '0;
+        end else if (rd_clear) begin
             rd_pairs <= '0;
             rd_gray <= '0;
         end else if (rd_pop2) begin
@@ -87,8 +92,10 @@ module sample_fifo (
     end
 
     // Synchronize the write pointer into the read clock
+    // Three stages, so that the jump of a write-side reset arrives no earlier
+    // than rd_clear, which comes through two.
     for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_wr_sync
-        sync_2ff u_sync (
+        sync_2ff #(.STAGES(3)) u_sync (
             .clk  (rd_clk),
             .rst_n(rd_rst_n),
             .d    (wr_gray[bit_index]),
@@ -102,7 +109,7 @@ module sample_fifo (
     assign wr_bin_rd[0] = wr_gray_rd[3] ^ wr_gray_rd[2] ^ wr_gray_rd[1] ^ wr_gray_rd[0];
 
     assign rd_used = wr_bin_rd - {rd_pairs, 1'b0};
-    assign rd_has2 = rd_used >= 4'd2;
+    assign rd_has2 = !rd_clear && (rd_used >= 4'd2);
 
     // Read the oldest pair
     assign rd_data0 = entries[{rd_pairs[1:0], 1'b0}];

@@ -52,8 +52,8 @@ reason = "Gray-coded FIFO pointers between clk_afe and clk_dsp, one bit changing
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.bundle_toggle", "u_apb.bundle_ack", "u_apb.coef_toggle_pclk", "u_apb.coef_answer", "u_apb.snapshot_toggle", "u_apb.snapshot_ack"]
-reason = "Request and acknowledge toggles of the APB handshakes between pclk and clk_dsp"
+from = ["u_apb.bundle_request", "u_apb.bundle_ack", "u_apb.coef_request", "u_apb.coef_answer", "u_apb.snapshot_request", "u_apb.snapshot_ack"]
+reason = "Request and acknowledge levels of the four-phase APB handshakes between pclk and clk_dsp"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -79,7 +79,7 @@ reason = "Status snapshot and coefficient answer, held in clk_dsp from the answe
 scheme = "reset"
 from = ["rst_dsp_n", "rst_afe_n", "presetn"]
 modes = ["func"]
-reason = "Each reset is asserted asynchronously and released through a reset_sync in every domain it clears"
+reason = "Each reset is asserted asynchronously and released through a reset_sync in the domains it clears. rst_dsp_n also reaches pclk, and rst_afe_n clk_dsp, as a level through sync_2ff"
 
 [[crossing]]
 scheme = "other"
@@ -90,5 +90,5 @@ reason = "test_mode bypasses each reset_sync, so in shift the reset ports drive 
 # Supply feed: both ends of every met5 strap, where the chip grid meets the block.
 # Printed by flow/power_sources.tcl from the floorplan; refresh it when the outline moves.
 [power]
-sources.VDD = [["met5", 1.00, 1697.28], ["met5", 2304.98, 1697.28], ["met5", 1.00, 1642.88], ["met5", 2304.98, 1642.88], ["met5", 1.00, 1588.48], ["met5", 2304.98, 1588.48], ["met5", 1.00, 1534.08], ["met5", 2304.98, 1534.08], ["met5", 1.00, 1479.68], ["met5", 2304.98, 1479.68], ["met5", 1.00, 1425.28], ["met5", 2304.98, 1425.28], ["met5", 1.00, 1370.88], ["met5", 2304.98, 1370.88], ["met5", 1.00, 1316.48], ["met5", 2304.98, 1316.48], ["met5", 1.00, 1262.08], ["met5", 2304.98, 1262.08], ["met5", 1.00, 1207.68], ["met5", 2304.98, 1207.68], ["met5", 1.00, 1153.28], ["met5", 2304.98, 1153.28], ["met5", 1.00, 1098.88], ["met5", 2304.98, 1098.88], ["met5", 1.00, 1044.48], ["met5", 2304.98, 1044.48], ["met5", 1.00, 990.08], ["met5", 2304.98, 990.08], ["met5", 1.00, 935.68], ["met5", 2304.98, 935.68], ["met5", 1.00, 881.28], ["met5", 2304.98, 881.28], ["met5", 1.00, 826.88], ["met5", 2304.98, 826.88], ["met5", 1.00, 772.48], ["met5", 2304.98, 772.48], ["met5", 1.00, 718.08], ["met5", 2304.98, 718.08], ["met5", 1.00, 663.68], ["met5", 2304.98, 663.68], ["met5", 1.00, 609.28], ["met5", 2304.98, 609.28], ["met5", 1.00, 554.88], ["met5", 2304.98, 554.88], ["met5", 1.00, 500.48], ["met5", 2304.98, 500.48], ["met5", 1.00, 446.08], ["met5", 2304.98, 446.08], ["met5", 1.00, 391.68], ["met5", 2304.98, 391.68], ["met5", 1.00, 337.28], ["met5", 2304.98, 337.28], ["met5", 1.00, 282.88], ["met5", 2304.98, 282.88], ["met5", 1.00, 228.48], ["met5", 2304.98, 228.48], ["met5", 1.00, 174.08], ["met5", 2304.98, 174.08], ["met5", 1.00, 119.68], ["met5", 2304.98, 119.68], ["met5", 1.00, 65.28], ["met5", 2304.98, 65.28]]
-sources.VSS = [["met5", 1.00, 1724.48], ["met5", 2304.98, 1724.48], ["met5", 1.00, 1670.08], ["met5", 2304.98, 1670.08], ["met5", 1.00, 1615.68], ["met5", 2304.98, 1615.68], ["met5", 1.00, 1561.28], ["met5", 2304.98, 1561.28], ["met5", 1.00, 1506.88], ["met5", 2304.98, 1506.88], ["met5", 1.00, 1452.48], ["met5", 2304.98, 1452.48], ["met5", 1.00, 1398.08], ["met5", 2304.98, 1398.08], ["met5", 1.00, 1343.68], ["met5", 2304.98, 1343.68], ["met5", 1.00, 1289.28], ["met5", 2304.98, 1289.28], ["met5", 1.00, 1234.88], ["met5", 2304.98, 1234.88], ["met5", 1.00, 1180.48], ["met5", 2304.98, 1180.48], ["met5", 1.00, 1126.08], ["met5", 2304.98, 1126.08], ["met5", 1.00, 1071.68], ["met5", 2304.98, 1071.68], ["met5", 1.00, 1017.28], ["met5", 2304.98, 1017.28], ["met5", 1.00, 962.88], ["met5", 2304.98, 962.88], ["met5", 1.00, 908.48], ["met5", 2304.98, 908.48], ["met5", 1.00, 854.08], ["met5", 2304.98, 854.08], ["met5", 1.00, 799.68], ["met5", 2304.98, 799.68], ["met5", 1.00, 745.28], ["met5", 2304.98, 745.28], ["met5", 1.00, 690.88], ["met5", 2304.98, 690.88], ["met5", 1.00, 636.48], ["met5", 2304.98, 636.48], ["met5", 1.00, 582.08], ["met5", 2304.98, 582.08], ["met5", 1.00, 527.68], ["met5", 2304.98, 527.68], ["met5", 1.00, 473.28], ["met5", 2304.98, 473.28], ["met5", 1.00, 418.88], ["met5", 2304.98, 418.88], ["met5", 1.00, 364.48], ["met5", 2304.98, 364.48], ["met5", 1.00, 310.08], ["met5", 2304.98, 310.08], ["met5", 1.00, 255.68], ["met5", 2304.98, 255.68], ["met5", 1.00, 201.28], ["met5", 2304.98, 201.28], ["met5", 1.00, 146.88], ["met5", 2304.98, 146.88], ["met5", 1.00, 92.48], ["met5", 2304.98, 92.48], ["met5", 1.00, 38.08], ["met5", 2304.98, 38.08]]
+sources.VDD = [["met5", 1.00, 1697.28], ["met5", 2307.74, 1697.28], ["met5", 1.00, 1642.88], ["met5", 2307.74, 1642.88], ["met5", 1.00, 1588.48], ["met5", 2307.74, 1588.48], ["met5", 1.00, 1534.08], ["met5", 2307.74, 1534.08], ["met5", 1.00, 1479.68], ["met5", 2307.74, 1479.68], ["met5", 1.00, 1425.28], ["met5", 2307.74, 1425.28], ["met5", 1.00, 1370.88], ["met5", 2307.74, 1370.88], ["met5", 1.00, 1316.48], ["met5", 2307.74, 1316.48], ["met5", 1.00, 1262.08], ["met5", 2307.74, 1262.08], ["met5", 1.00, 1207.68], ["met5", 2307.74, 1207.68], ["met5", 1.00, 1153.28], ["met5", 2307.74, 1153.28], ["met5", 1.00, 1098.88], ["met5", 2307.74, 1098.88], ["met5", 1.00, 1044.48], ["met5", 2307.74, 1044.48], ["met5", 1.00, 990.08], ["met5", 2307.74, 990.08], ["met5", 1.00, 935.68], ["met5", 2307.74, 935.68], ["met5", 1.00, 881.28], ["met5", 2307.74, 881.28], ["met5", 1.00, 826.88], ["met5", 2307.74, 826.88], ["met5", 1.00, 772.48], ["met5", 2307.74, 772.48], ["met5", 1.00, 718.08], ["met5", 2307.74, 718.08], ["met5", 1.00, 663.68], ["met5", 2307.74, 663.68], ["met5", 1.00, 609.28], ["met5", 2307.74, 609.28], ["met5", 1.00, 554.88], ["met5", 2307.74, 554.88], ["met5", 1.00, 500.48], ["met5", 2307.74, 500.48], ["met5", 1.00, 446.08], ["met5", 2307.74, 446.08], ["met5", 1.00, 391.68], ["met5", 2307.74, 391.68], ["met5", 1.00, 337.28], ["met5", 2307.74, 337.28], ["met5", 1.00, 282.88], ["met5", 2307.74, 282.88], ["met5", 1.00, 228.48], ["met5", 2307.74, 228.48], ["met5", 1.00, 174.08], ["met5", 2307.74, 174.08], ["met5", 1.00, 119.68], ["met5", 2307.74, 119.68], ["met5", 1.00, 65.28], ["met5", 2307.74, 65.28]]
+sources.VSS = [["met5", 1.00, 1724.48], ["met5", 2307.74, 1724.48], ["met5", 1.00, 1670.08], ["met5", 2307.74, 1670.08], ["met5", 1.00, 1615.68], ["met5", 2307.74, 1615.68], ["met5", 1.00, 1561.28], ["met5", 2307.74, 1561.28], ["met5", 1.00, 1506.88], ["met5", 2307.74, 1506.88], ["met5", 1.00, 1452.48], ["met5", 2307.74, 1452.48], ["met5", 1.00, 1398.08], ["met5", 2307.74, 1398.08], ["met5", 1.00, 1343.68], ["met5", 2307.74, 1343.68], ["met5", 1.00, 1289.28], ["met5", 2307.74, 1289.28], ["met5", 1.00, 1234.88], ["met5", 2307.74, 1234.88], ["met5", 1.00, 1180.48], ["met5", 2307.74, 1180.48], ["met5", 1.00, 1126.08], ["met5", 2307.74, 1126.08], ["met5", 1.00, 1071.68], ["met5", 2307.74, 1071.68], ["met5", 1.00, 1017.28], ["met5", 2307.74, 1017.28], ["met5", 1.00, 962.88], ["met5", 2307.74, 962.88], ["met5", 1.00, 908.48], ["met5", 2307.74, 908.48], ["met5", 1.00, 854.08], ["met5", 2307.74, 854.08], ["met5", 1.00, 799.68], ["met5", 2307.74, 799.68], ["met5", 1.00, 745.28], ["met5", 2307.74, 745.28], ["met5", 1.00, 690.88], ["met5", 2307.74, 690.88], ["met5", 1.00, 636.48], ["met5", 2307.74, 636.48], ["met5", 1.00, 582.08], ["met5", 2307.74, 582.08], ["met5", 1.00, 527.68], ["met5", 2307.74, 527.68], ["met5", 1.00, 473.28], ["met5", 2307.74, 473.28], ["met5", 1.00, 418.88], ["met5", 2307.74, 418.88], ["met5", 1.00, 364.48], ["met5", 2307.74, 364.48], ["met5", 1.00, 310.08], ["met5", 2307.74, 310.08], ["met5", 1.00, 255.68], ["met5", 2307.74, 255.68], ["met5", 1.00, 201.28], ["met5", 2307.74, 201.28], ["met5", 1.00, 146.88], ["met5", 2307.74, 146.88], ["met5", 1.00, 92.48], ["met5", 2307.74, 92.48], ["met5", 1.00, 38.08], ["met5", 2307.74, 38.08]]
