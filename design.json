@@ -76,7 +76,9 @@
       "+test=fifo",
       "+test=delays",
       "+test=backpressure",
-      "+test=limits"
+      "+test=limits",
+      "+test=extremes",
+      "+test=entering"
     ]
   },
   "spec": "doc/specification.rst",

@@ -106,8 +106,10 @@ class Xpic:
         self.energy_sum = [0] * 4
         self.energy_moment = [0] * 4
         self.requests = [0] * 4
-        self.entering = [None] * 4
         self.clear_pending = [None] * 4
+        self.entering_written = [[False] * 4 for _ in range(2)]
+        self.attached_writes = {}
+        self.attached_log = []
         self.shifts = []
         self.trace = []
 
@@ -129,6 +131,15 @@ class Xpic:
         else:
             raise ValueError("unmapped APB write at 0x%03x" % address)
 
+    # Coefficient write attached to the word's next sweep visit
+    def apb_write_attached(self, address, data):
+        if self._coefficient(address & 0xFFC) is None:
+            raise ValueError("attached write to 0x%03x, which is no coefficient" % address)
+        engine, word = self._coefficient(address & 0xFFC)
+        if (engine, word) in self.attached_writes:
+            raise ValueError("a second attached write to word %d of engine %d" % (word, engine))
+        self.attached_writes[(engine, word)] = unpack_pair(data, 16)
+
     def apb_read(self, address):
         address &= 0xFFC
         if address == 0x000:
@@ -141,6 +152,8 @@ class Xpic:
             lane_input = (address - DELAY_ADDRESS) >> 2
             return self.delays[lane_input] | (self.offsets[lane_input] << 8)
         if self._coefficient(address) is not None:
+            if self.attached_writes:
+                raise ValueError("a direct access while an attached write waits for its visit")
             engine, word = self._coefficient(address)
             return pack_pair(*self.accumulators[engine][word], 16)
         raise ValueError("unmapped APB read at 0x%03x" % address)
@@ -154,9 +167,16 @@ class Xpic:
 
     # Direct access while no frame runs
     def _direct_write(self, engine, word, data):
+        if self.attached_writes:
+            raise ValueError("a direct access while an attached write waits for its visit")
         value = unpack_pair(data, 16)
         self.accumulators[engine][word] = value
         self.weights[engine][word % 4][word // 4] = working_copy(value)
+
+        # A write to the word of an entering slot stands in this engine
+        pending = self.clear_pending[word % 4]
+        if pending is not None and pending.slot == word // 4:
+            self.entering_written[engine][word % 4] = True
 
     def sample(self, lane_input, index):
         if index < 0:
@@ -269,15 +289,15 @@ class Xpic:
 
             # Entering slot of a recent shift
             pending = self.clear_pending[lane_input]
-            read_zero = pending is not None and pending.slot == slot and frame >= pending.frame + 2
-            if read_zero:
+            hit = pending is not None and pending.slot == slot
+            early = hit and frame - pending.frame in (0, 1)
+            if hit and not early:
                 self.clear_pending[lane_input] = None
-            entering = self.entering[lane_input]
-            write_zero = (entering is not None and entering.slot == slot
-                          and frame - entering.frame in (0, 1))
 
             for engine in range(2):
-                accumulator = (0, 0) if read_zero else self.accumulators[engine][word]
+                stored = self.accumulators[engine][word]
+                written = self.entering_written[engine][lane_input]
+                accumulator = (0, 0) if hit and not early and not written else stored
                 e_i, e_q = errors[engine]
                 delta = (0, 0)
                 if settings.adapt[engine]:
@@ -287,8 +307,14 @@ class Xpic:
                              round_shift(gradient_q, settings.mu_shift))
                 value = (saturate(accumulator[0] + delta[0], 16),
                          saturate(accumulator[1] + delta[1], 16))
-                if write_zero:
-                    value = (0, 0)
+                if early:
+                    value = stored if written else (0, 0)
+                attached = self.attached_writes.pop((engine, word), None)
+                if attached is not None:
+                    value = attached
+                    self.attached_log.append((frame, engine, word))
+                    if hit:
+                        self.entering_written[engine][lane_input] = True
                 self.accumulators[engine][word] = value
                 writebacks[access].append((engine, lane_input, slot, value))
                 if (engine, word) in self.traced_words:
@@ -338,8 +364,9 @@ class Xpic:
         self.delays[lane_input] += direction
         self.offsets[lane_input] = new_offset
         shift = Shift(self.frame, lane_input, direction, self.delays[lane_input], new_offset, slot)
-        self.entering[lane_input] = shift
         self.clear_pending[lane_input] = shift
+        for engine in range(2):
+            self.entering_written[engine][lane_input] = False
         self.skip_sweep[lane_input] = True
         self.shifts.append(shift)
         return shift

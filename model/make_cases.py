@@ -1,6 +1,7 @@
 # Bench case generator
 
 import argparse
+import copy
 import os
 import sys
 
@@ -23,6 +24,7 @@ GENERATOR = "model/make_cases.py"
 WRITE = 1
 READ = 2
 PAUSE = 3
+ATTACH = 4
 
 
 def ctrl_word(enable=1, adapt=(1, 1), track=0, qam=1, mu_shift=10):
@@ -123,7 +125,10 @@ def simulate(case, taps=TAPS):
     """Run a case through the model, filling in the data of every read event.
 
     An event is (sample_count, kind, address, data) or (sample_count, plan), where plan is called
-    with the model at that pause and returns a list of (kind, address, data).
+    with the model at that pause and returns a list of (kind, address, data). The bench pauses the
+    stream at the count for every kind but ATTACH, a coefficient write that it issues while frames
+    run, once the sample at the count has been registered. The model attaches it to the word's
+    first visit issued from frame count / 2 on.
     """
     model = Xpic(taps)
     model.traced_words = set(case.traced_words)
@@ -141,6 +146,8 @@ def simulate(case, taps=TAPS):
             for kind, address, data in accesses:
                 if kind == WRITE:
                     model.apb_write(address, data)
+                elif kind == ATTACH:
+                    model.apb_write_attached(address, data)
                 elif kind == READ:
                     data = model.apb_read(address)
                 resolved.append((event[0], kind, address, data))
@@ -151,6 +158,8 @@ def simulate(case, taps=TAPS):
         outputs.append(model.run_frame(pair))
     if cursor != len(pending):
         raise ValueError("%s: event beyond the last sample" % case.name)
+    if model.attached_writes:
+        raise ValueError("%s: an attached write found no visit" % case.name)
     return Result(model, outputs, resolved)
 
 
@@ -399,6 +408,149 @@ def make_short():
     return case
 
 
+# Extreme samples and working copies
+EXTREMES = [(-512, -512), (-512, 511), (511, -512), (511, 511)]
+
+
+def extreme_word(combination):
+    """Accumulator word whose working copy is the combination of -512 and +511."""
+    return pack_pair(*(-32768 if part < 0 else 32767 for part in combination), 16)
+
+
+def make_extremes():
+    """Lane products at every sign combination of full-scale samples and working copies. Only tap 0
+    carries a coefficient until the last two stretches, and one input at a time is nonzero, so every
+    output field shows one product, and a product that wraps shows as a flipped sign."""
+    rng = np.random.default_rng(512)
+    case = Case("extremes", "full-scale samples and working copies, every sign combination in every lane")
+    zero = (0, 0)
+
+    # x = w = -512-512j on lane (0, v) alone
+    case.start([(coefficient_address(1, 0), extreme_word((-512, -512)))],
+               ctrl_word(adapt=(0, 0), track=0, qam=1))
+    samples = [[] for _ in range(4)]
+    for _ in range(8):
+        samples[0] += [(-512, -512)] * 2
+        for lane_input in range(1, 4):
+            samples[lane_input] += [zero] * 2
+
+    # Each lane's tap 0 through the four weight signs, one input at a time through the four sample signs
+    for phase in range(4):
+        writes = [(WRITE, coefficient_address(engine, lane_input),
+                   extreme_word(EXTREMES[(phase + lane_input + 2 * engine) % 4]))
+                  for engine in range(2) for lane_input in range(4)]
+        case.events.append((len(samples[0]), lambda model, writes=writes: writes))
+        for lane_input in range(4):
+            for combination in EXTREMES:
+                for other in range(4):
+                    samples[other] += [combination if other == lane_input else zero] * 2
+        for _ in range(4):
+            for other in range(4):
+                samples[other] += [EXTREMES[int(rng.integers(0, 4))] for _ in range(2)]
+
+    # Every slot of every lane at full scale, then adaptation on saturated outputs
+    writes = [(WRITE, coefficient_address(engine, word), extreme_word(EXTREMES[int(rng.integers(0, 4))]))
+              for engine in range(2) for word in range(4 * TAPS)]
+    case.events.append((len(samples[0]), lambda model: writes))
+    adapt_at = len(samples[0]) + 2 * 12
+    case.events.append((adapt_at, WRITE, CTRL_ADDRESS, ctrl_word(adapt=(1, 1), qam=0, mu_shift=11)))
+    for _ in range(2 * 24):
+        for other in range(4):
+            samples[other].append(EXTREMES[int(rng.integers(0, 4))])
+    case.samples = samples
+    return case
+
+
+def check_extremes(case, result):
+    # The pair of x = w = -512-512j
+    for pair in result.outputs[:8]:
+        if pair != [(0, 0), (0, 2047)]:
+            raise ValueError("extremes: x = w = -512-512j gives %s" % (pair,))
+
+    # Every weight sign against every sample sign in all eight lanes, one product per output
+    seen = set()
+    for frame in range(8, 8 + 4 * 20):
+        phase = (frame - 8) // 20
+        newest = [case.samples[i][2 * frame + 1] for i in range(4)]
+        active = [i for i in range(4) if newest[i] != (0, 0)]
+        if len(active) == 1:
+            lane_input = active[0]
+            for engine in range(2):
+                seen.add((lane_input, engine, (phase + lane_input + 2 * engine) % 4,
+                          EXTREMES.index(newest[lane_input])))
+    if len(seen) != 8 * 16:
+        raise ValueError("extremes: %d of 128 lane, weight and sample combinations" % len(seen))
+
+
+def make_entering():
+    """Writes to the word of an entering slot, with adaptation off so that the word must stay: one
+    served directly after the stream stops in the frame of a shift, one attached to the update of
+    frame N + 1 of a later shift. Every accumulator is 0 except the oldest tap of every lane, so the
+    trackers shift every eight frames."""
+    rng = np.random.default_rng(26)
+    frames = 64
+    case = Case("entering", "APB writes to the word of a slot that a tracker shift has brought in")
+    case.samples = [[(int(rng.integers(-300, 301)), int(rng.integers(-300, 301))) for _ in range(2 * frames)]
+                    for _ in range(4)]
+    oldest = [(coefficient_address(engine, 4 * (TAPS - 1) + lane_input), pack_pair(16384, 0, 16))
+              for engine in range(2) for lane_input in range(4)]
+    case.start(oldest, ctrl_word(adapt=(0, 0), track=1, qam=1))
+    delay_reads = [(READ, DELAY_ADDRESS + 4 * lane_input, 0) for lane_input in range(4)]
+
+    # Stop after the frame in which every input has shifted once
+    first = simulate(case).model.shifts[:4]
+    if sorted(shift.input for shift in first) != [0, 1, 2, 3] or len({shift.frame for shift in first}) != 1:
+        raise ValueError("entering: the four inputs do not shift together first")
+    stop = 2 * (first[0].frame + 1)
+    direct_value = 0xF4481388
+    restart_end = stop + 2 * 12
+    case.events = [(stop, lambda model: delay_reads),
+                   (stop, WRITE, coefficient_address(0, 4 * first[0].slot), direct_value),
+                   (stop + 2, READ, coefficient_address(0, 4 * first[0].slot), 0),
+                   (restart_end, READ, coefficient_address(0, 4 * first[0].slot), 0),
+                   (restart_end, READ, coefficient_address(1, 4 * first[0].slot), 0)]
+
+    # Find a later shift N of input 0, at least three frames after the restart
+    probe_case = copy.copy(case)
+    probe_case.traced_words = [(0, word) for word in range(0, 4 * TAPS, 4)]
+    probe = simulate(probe_case).model
+    later = [shift for shift in probe.shifts if shift.input == 0 and shift.frame >= restart_end // 2 + 3]
+    if not later:
+        raise ValueError("entering: input 0 shifts no more after the restart")
+    shift = later[0]
+    word = 4 * shift.slot
+
+    # The bench issues the write as frame N - 2 starts. It must attach to the update of frame N + 1,
+    # whichever of frames N - 2 to N it reaches clk_dsp in.
+    visits = [entry[0] for entry in probe.trace if entry[2] == word]
+    if shift.frame + 1 not in visits or any(shift.frame - 2 <= frame <= shift.frame for frame in visits):
+        raise ValueError("entering: word %d is visited in frames %s around the shift at %d"
+                         % (word, visits, shift.frame))
+    attached_value = pack_pair(-4000, 6000, 16)
+    end = 2 * (shift.frame + 12)
+    case.events += [(2 * (shift.frame - 1), ATTACH, coefficient_address(0, word), attached_value),
+                    (end, READ, coefficient_address(0, word), 0),
+                    (end, READ, coefficient_address(0, 4 * first[0].slot), 0),
+                    (end, lambda model: delay_reads)]
+    case.samples = [samples[:end] for samples in case.samples]
+    case.attached_word = (shift.frame + 1, 0, word)
+    return case
+
+
+def check_entering(case, result):
+    if result.model.attached_log != [case.attached_word]:
+        raise ValueError("entering: the attached write landed at %s" % result.model.attached_log)
+    reads = [(address, data) for _, kind, address, data in result.events if kind == READ]
+    written = {address: data for _, kind, address, data in result.events if kind in (WRITE, ATTACH)}
+    last = {}
+    for address, data in reads:
+        last[address] = data
+    for address, data in written.items():
+        if last.get(address) != data:
+            raise ValueError("entering: 0x%03x reads 0x%08x at the end, written 0x%08x"
+                             % (address, last.get(address, 0), data))
+
+
 CASES = {
     "converge16": make_converge16,
     "converge1024": make_converge1024,
@@ -408,6 +560,13 @@ CASES = {
     "apbcoef": make_apbcoef,
     "limits": make_limits,
     "short": make_short,
+    "extremes": make_extremes,
+    "entering": make_entering,
+}
+
+CHECKS = {
+    "extremes": check_extremes,
+    "entering": check_entering,
 }
 
 
@@ -504,6 +663,8 @@ def main():
     for name in arguments.cases:
         case = CASES[name]()
         result = simulate(case)
+        if name in CHECKS:
+            CHECKS[name](case, result)
         report(case, result)
         write_case(case, result, arguments.out)
 

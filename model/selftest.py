@@ -5,7 +5,8 @@ import sys
 
 import numpy as np
 
-from model.bodkin_model import round_shift, saturate, slice_symbol, working_copy
+from model.bodkin_model import (COEF_V_ADDRESS, CTRL_ADDRESS, Xpic, round_shift, saturate,
+                                slice_symbol, working_copy)
 from model.make_cases import (Case, centre_start, ctrl_word, dual_link, figures, random_symbols,
                               receive, simulate)
 
@@ -29,6 +30,13 @@ def number_formats():
         expected = list(range(-(512 - step), 512, 2 * step))
         passed &= check(levels == expected, "%d-QAM slicer levels" % 4 ** (qam + 1))
     passed &= check(slice_symbol(-17, 7) == slice_symbol(-17, 4), "qam 7 acts as 1024-QAM")
+
+    # x*w = 2^19 j needs a 21-bit sum of two products
+    model = Xpic(10)
+    model.apb_write(COEF_V_ADDRESS, 0x80008000)
+    model.apb_write(CTRL_ADDRESS, 0x11)
+    outputs = model.run_frame([[(-512, -512)] * 2] + [[(0, 0)] * 2] * 3)
+    passed &= check(outputs == [(0, 0), (0, 2047)], "x = w = -512-512j gives V Q of +2047")
     return passed
 
 

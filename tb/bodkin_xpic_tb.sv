@@ -853,6 +853,10 @@ module bodkin_xpic_tb;
     return int'(events[index][83:52]);
   endfunction
 
+  function automatic int event_kind(input int index);
+    return int'(events[index][51:44]);
+  endfunction
+
   task automatic do_event(input int index);
     logic [7:0] kind;
     logic [11:0] address;
@@ -876,6 +880,14 @@ module bodkin_xpic_tb;
           report_error($sformatf("event %0d: 0x%03x reads 0x%08x, expected 0x%08x", index, address, rdata, data));
       end
       8'd3: dsp_cycles(pause_cycles);
+      8'd4: begin
+        if (!afe_run)
+          report_error($sformatf("event %0d: write to 0x%03x meant for running frames, but the stream is stopped",
+                                 index, address));
+        apb_write(address, data);
+        $display("INFO event %0d: write of 0x%08x to 0x%03x issued at sample %0d while frames run, %0d wait cycles",
+                 index, data, address, event_count(index), apb_last_waits);
+      end
       default: report_error($sformatf("event %0d has unknown kind %0d", index, kind));
     endcase
   endtask
@@ -891,17 +903,30 @@ module bodkin_xpic_tb;
   int next_event = 0;
   int hook_kind = 0;
 
+  // Events of kind 4 do not pause the stream. Each is issued once the sample at its count is registered.
   task automatic stream_to(input int count);
     int stop;
     while (1) begin
       stop = count;
-      if (next_event < n_events && event_count(next_event) <= count)
-        stop = event_count(next_event);
+      for (int i = next_event; i < n_events; i++) begin
+        if (event_kind(i) != 4 && event_count(i) <= count) begin
+          stop = event_count(i);
+          break;
+        end
+      end
       afe_stop_at = stop;
       if (!afe_run)
         resume_stream();
-      while (afe_run)
-        run_hook();
+      while (afe_run) begin
+        if (next_event < n_events && event_kind(next_event) == 4 && afe_registered_position >= event_count(next_event)) begin
+          do_event(next_event);
+          next_event++;
+        end else begin
+          run_hook();
+        end
+      end
+      if (next_event < n_events && event_kind(next_event) == 4 && event_count(next_event) < stop)
+        report_error($sformatf("event %0d was not issued before the stream stopped at sample %0d", next_event, stop));
       pause_at(stop, $sformatf("pause at sample %0d", stop));
       while (next_event < n_events && event_count(next_event) == stop) begin
         do_event(next_event);
@@ -1318,6 +1343,29 @@ module bodkin_xpic_tb;
     if (!refused_at_zero || !refused_at_max)
       report_error("the limits case does not refuse a shift at both delay limits");
 
+    hook_kind = 0;
+    run_case(1'b0);
+    check_final_state(info[12]);
+  endtask
+
+  // Lane products at full scale, starting with x = w = -512-512j on lane (0, v)
+  task automatic run_extremes();
+    if (n_outputs < 8 || expected[0] !== 48'h7FF0_0000_0000)
+      report_error("the extremes case does not start with the pair of x = w = -512-512j");
+    hook_kind = 0;
+    run_case(1'b0);
+    check_final_state(info[12]);
+  endtask
+
+  // Writes to the word of an entering slot: direct after a stop, then attached while frames run
+  task automatic run_entering();
+    int attached;
+    attached = 0;
+    for (int i = 0; i < n_events; i++)
+      if (event_kind(i) == 4)
+        attached++;
+    if (attached == 0 || info[13] == 0)
+      report_error("the entering case has no shift or no write attached while frames run");
     hook_kind = 0;
     run_case(1'b0);
     check_final_state(info[12]);
@@ -1775,6 +1823,10 @@ module bodkin_xpic_tb;
       run_limits();
     else if (test_name == "backpressure")
       run_backpressure();
+    else if (test_name == "extremes")
+      run_extremes();
+    else if (test_name == "entering")
+      run_entering();
     else
       report_error($sformatf("unknown test %s", test_name));
     finish_run();

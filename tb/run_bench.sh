@@ -16,7 +16,7 @@ runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=converge16" "+test=converge1024" "+test=tracker" "+test=apbcoef"
         "+test=resets +seed=1" "+test=resets +seed=2" "+test=fifo" "+test=delays" "+test=backpressure"
-        "+test=limits")
+        "+test=limits" "+test=extremes" "+test=entering")
 fi
 
 # Build
