@@ -45,9 +45,11 @@ none) and the test or run that covers it. Bench runs are named as in tb/README.r
      - Toggle handshakes replay after a reset of one side, and a write in flight during rst_dsp_n
        is still performed after release.
      - Serious
-     - Each end of every FIFO and handshake is reset by both domains' resets. Minimum reset lengths
-       cover three cycles of the slowest clock that each reset clears.
-     - Bench run resets
+     - Every flop is cleared at once only by its own domain's reset, and another domain's reset
+       arrives as a synchronized level. The handshakes are four-phase and held data has no reset,
+       so a reset only lowers a request or an acknowledge and nothing is replayed. Minimum reset
+       lengths cover three cycles of the slowest clock that each reset clears.
+     - Bench run resets, and the reset domain check in tests/reset_domains
    * - R5
      - Reset does not clear the SRAMs, so old accumulators survive, and at D = 192 the filter reads
        up to 192 + F never-written samples.

@@ -2,8 +2,8 @@ Bodkin-XPIC interface
 =====================
 
 This is what you see at the ports and registers of ``bodkin_xpic``. The datapath, the frame
-schedule and the number formats are in the specification (doc/specification.rst). ``F`` is the
-parameter ``TAPS`` (default 10).
+schedule and the number formats are in the specification. ``F`` is the parameter ``TAPS`` (default
+10).
 
 Ports
 -----
@@ -146,10 +146,13 @@ edges make a symbol. You can pause the stream by stopping clk_afe. The sample re
 last edge then waits in the port register and is written at the first edge after the restart, so
 no sample is lost or repeated. The block takes samples only while the core is ready
 (STATUS.ready), in pairs: the first sample taken after the core becomes ready is the even sample of
-a symbol. The ready state passes a two-flop synchronizer in clk_afe. If clk_afe is stopped while
-the core becomes ready, the samples registered at the first and second rising edges after the
-restart are dropped, and the sample registered at the third edge is the first one taken. There is no handshake. A pair that finds fewer than two free FIFO entries is dropped in
-all four inputs and sets STATUS.fifo_overflow.
+a symbol. The ready state that gates frame starts, which STATUS.ready shows, passes a two-flop
+synchronizer in clk_afe. If clk_afe is stopped while the core becomes ready, the samples registered
+at the first and second rising edges after the restart are dropped, and the sample registered at
+the third edge is the first one taken. If rst_afe_n or rst_dsp_n was also released while clk_afe
+was stopped, the clk_afe reset synchronizer takes the first two edges, and the sample registered
+at the fifth edge is the first one taken. There is no handshake. A pair that finds fewer than two
+free FIFO entries is dropped in all four inputs and sets STATUS.fifo_overflow.
 
 Stream output
 -------------
@@ -164,22 +167,27 @@ Framer pass-through
 -------------------
 
 txf_out_data and txf_out_valid equal txf_in_data and txf_in_valid one clk_dsp cycle earlier.
-txf_out_valid is 0 while rst_dsp_n is asserted and in the first cycle after it. txf_out_data is not
-reset.
+txf_out_valid is 0 while rst_dsp_n is asserted and in the first two cycles after its release, or
+three when the release falls close to a clk_dsp rising edge, because the release passes the reset
+synchronizer. txf_out_data is not reset.
 
 APB
 ---
 
-The slave follows APB3. Register accesses complete in the access phase with no wait state.
-Coefficient accesses hold apb_pready low until the engine answers. An access to an unmapped
-address, a coefficient word of 4F or more, or a coefficient while the clk_dsp domain is in reset
-completes with apb_pslverr high, reads 0 and has no effect. So does a write of a delay above 192.
-A write to ID is ignored and completes without error.
+The slave follows APB3. Register accesses complete in the access phase with no wait state. A
+register read returns the value at the pclk edge that ends its setup phase. Coefficient accesses
+hold apb_pready low until the engine answers. An access to an unmapped address, a coefficient word
+of 4F or more, or a coefficient while the clk_dsp domain is in reset completes with apb_pslverr
+high, reads 0 and has no effect. So does a write to DELAY whose bits 7:0 exceed 192. A write to ID
+is ignored and completes without error.
 
-rst_dsp_n reaches pclk through a two-flop synchronizer, so a coefficient access that starts within
-two pclk cycles after rst_dsp_n rises can still end with apb_pslverr. STATUS.dsp_reset falls at the
-same time. presetn is released the same way, and a transfer whose setup phase falls into those two
-cycles is served from its access phase with wait states.
+rst_dsp_n reaches pclk as a level through a two-flop synchronizer, so STATUS.dsp_reset follows it
+by two pclk cycles when it falls and when it rises. A coefficient access that starts within the two
+cycles after rst_dsp_n rises can still end with apb_pslverr, and one that is waiting ends with
+apb_pslverr once STATUS.dsp_reset is set. presetn is released through a two-flop synchronizer as
+well, and a transfer whose setup phase falls into the two cycles after its release is served from
+its access phase with wait states. A register read then returns the value at the edge at which
+apb_pready rises.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -208,8 +216,8 @@ cycles is served from its access phase with wait states.
      - DELAY0 to DELAY3
      - RW
      - 0
-     - Write: bits 7:0 load D of input i (0 to 192). Read: bits 7:0 the current D, bits 11:8 the
-       current tap offset
+     - Write: bits 7:0 load D of input i (0 to 192), and bits 31:8 are ignored. Read: bits 7:0 the
+       current D, bits 11:8 the current tap offset
    * - 0x200 + 4w
      - COEF_H[w]
      - RW
@@ -220,6 +228,8 @@ cycles is served from its access phase with wait states.
      - RW
      - none
      - Accumulator word w of engine v
+
+Bits that the tables do not name read as 0, and writes to them are ignored.
 
 Word w holds lane (i, o) at storage slot s for ``w = 4s + i``. The logical tap of slot s is
 ``(s - off_i) mod F``, with off_i read from DELAYi.
@@ -234,7 +244,9 @@ Word w holds lane (i, o) at storage slot s for ``w = 4s + i``. The logical tap o
    * - 0
      - enable
      - 0
-     - The FIFOs accept samples while set (and the core is ready)
+     - The FIFOs accept samples while set (and the core is ready). Pairs already in the FIFOs when
+       it is cleared stay there and are processed first when it is set again. rst_afe_n and
+       rst_dsp_n empty them
    * - 1
      - adapt_h
      - 0
@@ -283,9 +295,10 @@ write-1-to-clear bits travel in the same transfer and clear their flags when it 
 whose event falls in that cycle stays set. A DELAY write while STATUS.dsp_reset is set has no
 effect, because that reset sets every delay to 0.
 
-STATUS and the DELAY read fields are a snapshot that is at most a few pclk cycles old. After
-presetn or rst_dsp_n they read 0 until the first snapshot arrives, within eight pclk cycles after
-the reset ends.
+STATUS and the DELAY read fields are a snapshot that is at most twelve pclk and ten clk_dsp cycles
+old when the read's setup phase ends (specification, Control and status crossings). After presetn
+or rst_dsp_n they read 0 until the first snapshot arrives, within six pclk cycles after presetn ends
+and within 17 after rst_dsp_n ends.
 
 Where requests meet
 -------------------
@@ -297,8 +310,8 @@ Where requests meet
      - Outcome
    * - APB coefficient read or write while frames run
      - Attached to the word's next sweep visit. A read returns the value written back at that visit.
-       A write replaces that write-back and the lane's working copy. Done within 4F cycles plus the
-       crossing
+       A write replaces that write-back and the lane's working copy. Done within the time given in
+       the specification (section Coefficient access from APB)
    * - APB coefficient access while no frame runs
      - Served directly once the engine has no write-back pending. No frame starts until it is done
    * - APB coefficient access during the clearing sweep after rst_dsp_n
@@ -308,7 +321,8 @@ Where requests meet
    * - Tracker shift and updates of that input in flight
      - The shift is not delayed. Updates write back at the address they read. An update computed
        before the shift that targets the entering slot writes 0. The first update of that slot after
-       the shift reads it as 0
+       the shift reads it as 0. An APB write to the entering word, attached or direct, stands in its
+       engine: those updates then keep the written word and the first one starts from it
    * - Tracker shift and a DELAY load in the same frame
      - The load wins and the shift is dropped
    * - Tracker shift beyond 0 or 192
@@ -325,8 +339,10 @@ Where requests meet
    * - APB write to CTRL or DELAY while a transfer is open
      - The new values follow in the next transfer. The last written values always arrive
    * - presetn, rst_dsp_n or rst_afe_n during a transfer between clocks
-     - Both ends of that crossing are cleared and nothing is replayed. After rst_dsp_n or presetn
-       the current control values are sent again
+     - A reset only lowers a request or an acknowledge, so neither end takes data that was not
+       sent, and nothing is replayed. A control bundle or coefficient access that clk_dsp has taken
+       completes there, so a coefficient write that presetn cuts off may or may not take effect.
+       After rst_dsp_n or presetn the current control values are sent again
 
 Resets
 ------

@@ -4,11 +4,11 @@ Bodkin-XPIC specification
 Bodkin-XPIC is the receive equalizer of a split-mount microwave modem. It takes four complex sample
 streams (antennas A and B, polarizations H and V), cancels the cross-polarization interference,
 combines the two antennas and delivers one equalized symbol pair per symbol period. It is one flat
-block, ``bodkin_xpic``, of about 40,000 sky130hd cells and six SRAM macros, clocked at 75 MHz.
+block, ``bodkin_xpic``, of 94,593 sky130hd cells after synthesis in the flow (release run R13) and
+six SRAM macros, clocked at 75 MHz.
 
 This document is the specification of the block, with its floorplan and clocking. The ports and
-registers are given in the interface description (doc/interface.rst), which is written to be
-verified from.
+registers are given in the interface description, which is written to be verified from.
 
 Sizing
 ------
@@ -24,9 +24,10 @@ number does not depend on TAPS, so the count changes little with it.
 The RTL is frozen at TAPS = 10. Placement at the slow corner with scan flops, clock gates, derates
 and uncertainty came within 0.14 ns of setup with ideal clocks (run P7), and the routed layout met
 setup and hold in func at every corner (sign-off run S3), so no pipeline change is called for. The
-one setup miss, in shift, lies in how the scan enable is constrained, not in the pipeline. Later changes go in as ECOs on the frozen design's database. For the frozen netlist, 46%
-starting utilization and a 4:3 outline give a die of 2305.98 by 1735.36 um (4,001,705 um2) and a
-core of 2285.74 by 1713.60 um.
+one setup miss, in shift, lies in how the scan enable is constrained, not in the pipeline. The
+corrections made to the RTL after the freeze were laid out again from synthesis (release run R13).
+For that netlist, 46% starting utilization and a 4:3 outline give a die of 2308.74 by 1738.08 um
+(4,012,795 um2) and a core of 2288.50 by 1716.32 um.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +97,9 @@ weight of the lowest kept bit before the shift.
      - 256 is 1.0
    * - Lane product, each real product
      - 20 bits
+     -
+   * - Lane term, the sum or difference of two real products
+     - 21 bits
      -
    * - Lane accumulator (I and Q)
      - 26 bits
@@ -256,8 +260,18 @@ Coefficient access from APB
 APB reaches an accumulator only through its engine. While frames run, an access is attached to the
 word's next visit: the first access c, issued after the request has arrived in clk_dsp, whose
 address is the requested word. A read returns the value written back at that visit. A write
-replaces that visit's write-back value and so also its working copy. Either completes within 4F
-cycles plus the crossing.
+replaces that visit's write-back value and so also its working copy.
+
+While frames run back to back there is one access per cycle, and every word is visited once in
+each sweep of 4F accesses. A tracker shift of the word's input moves the word's place in the sweep
+by one tap, four accesses, from frame N + 2 on (see Delay tracker). For D + 1 the place moves four
+accesses earlier, or from the first tap to the last, so the last visit with the old offset and the
+first with the new one can lie 8F - 4 accesses apart. The tracker skips a sweep's measurement after
+each shift, so the next shift of that input comes two sweeps later at the earliest, and a waiting
+access is moved at most once. The visit therefore comes within 4F cycles after the request has
+arrived, or within 8F - 4 cycles (76 at F = 10) when a tracker shift of that input moves the
+word's place meanwhile. The access completes with the visit's write-back five cycles later, plus
+the crossing.
 
 When no frame runs, no clearing is in progress and the engine has no write-back pending (six cycles
 after its last access), the access is served directly on the SRAM ports, and no frame starts until
@@ -302,8 +316,14 @@ Entering slot
    in frames N and N + 1 carry errors and offsets from before the shift. One of them whose slot is
    the entering slot writes 0 to the accumulator and the working copy. The first update of the
    entering slot issued from frame N + 2 on reads its accumulator as 0. Other updates in flight
-   complete normally, at the address that they read. An APB write attached to one of these updates
-   writes its own value.
+   complete normally, at the address that they read.
+
+   An APB write to the word of the entering slot stands in its engine when it is attached to one
+   of these updates, or served directly after the shift and before that first update from frame
+   N + 2 on. A later update of that word issued in frame N or N + 1 then writes back the stored
+   word unchanged, with its rounded value as the working copy, and the first update from frame
+   N + 2 on starts from the stored word instead of 0. The word of the other engine follows the
+   rule above.
 
 Rate
    After a shift the tracker skips the next sweep's measurement, so two shifts of one input are at
@@ -318,11 +338,12 @@ Delay load
 Sample crossing and FIFOs
 -------------------------
 
-Each FIFO holds eight 20-bit samples and passes Gray-coded pointers through two-flop
-synchronizers. The four FIFOs are written and read in the same cycles. The write decision of all
-four is made from the view of ``u_fifo0``. Because every FIFO holds the same number of samples and
-every synchronized view is pessimistic, no FIFO can overflow. The read side removes two samples at
-a time, so its pointer counts pairs and its Gray code still changes in one bit per step.
+Each FIFO holds eight 20-bit samples. Its write pointer enters clk_dsp through a three-flop
+synchronizer and its read pointer enters clk_afe through a two-flop synchronizer, both Gray-coded.
+The four FIFOs are written and read in the same cycles. The write decision of all four is made from
+the view of ``u_fifo0``. Because every FIFO holds the same number of samples and every synchronized
+view is pessimistic, no FIFO can overflow. The read side removes two samples at a time, so its
+pointer counts pairs and its Gray code still changes in one bit per step.
 
 Samples are accepted in pairs so that the symbol phase is kept. The FIFOs accept samples only while
 the core is ready (see Resets), and acceptance starts and stops at a pair boundary. At the first
@@ -332,7 +353,15 @@ a toggle that is synchronized into clk_dsp.
 
 clk_afe must be frequency-locked to ``150 MHz / F``, because the core consumes exactly two samples
 per frame and has no spare rate. A few parts per million of offset fill or empty the FIFO within
-milliseconds.
+milliseconds. Its phase against clk_dsp may wander by less than 5F/2 - 4 clk_dsp cycles peak to
+peak while clk_afe runs, 280 ns at F = 10. A frame waits for its pair, so frames follow a phase
+that moves later, but they start at most once every F cycles, so a phase that moves earlier leaves
+samples in the FIFO. A frame that has waited, as the first one does, starts at most four clk_dsp
+cycles after the clk_afe edge that writes the second sample of its pair (three synchronizer stages
+and the start cycle). Its pair has then been in the FIFO for one clk_afe period and those four
+cycles, and the write side counts the removal two clk_afe periods late. Of the eight clk_afe
+periods of samples that the FIFO holds, five clk_afe periods less four clk_dsp cycles
+(333.3 - 53.3 ns at F = 10) therefore remain before a pair is dropped.
 
 Stream output
 -------------
@@ -344,15 +373,30 @@ the bus with tvalid high never changes until it is taken.
 Control and status crossings
 ----------------------------
 
-The control registers live in pclk. Their values reach clk_dsp as one bundle through a toggle
-handshake whose data are held while the request is open. A new transfer is sent after any write to
-CTRL, DELAY or STATUS, and after either reset that clears the handshake ends. The clk_dsp side
+The control registers live in pclk. Their values reach clk_dsp as one bundle through a four-phase
+handshake: pclk loads the bundle, raises the request one cycle later, lowers it when the
+acknowledge arrives and sends nothing new until the acknowledge has fallen again. A new transfer is
+sent after any write to CTRL, DELAY or STATUS, after presetn and after rst_dsp_n. The clk_dsp side
 applies a bundle from the first frame start at or after its arrival, and every later event uses
-those values. The bundle marks each DELAY register written since the previous transfer, and only a
-marked value is loaded, so a write to CTRL or STATUS never moves D. Status (delays, offsets, sticky
-flags, state) returns to pclk as a snapshot through a second toggle handshake that repeats
-continuously. Coefficient requests use a third toggle handshake, with the response on the return
-toggle. Single bits use ``sync_2ff``.
+those values. After a bundle with enable at 0 arrives, one more frame can start, with the bundle's
+other values, because the ready state is registered from the bundle. The bundle marks each DELAY
+register written since the previous transfer, and only a marked value is loaded, so a write to
+CTRL or STATUS never moves D. Status (delays, offsets, sticky flags, state) returns to pclk as a
+snapshot through a second four-phase handshake that repeats continuously. Coefficient requests use
+a third, with the response on its acknowledge. Requests, acknowledges and single bits cross through
+``sync_2ff``.
+
+Each sender loads its data one cycle before it raises the request, and held data has no reset. A
+reset therefore only ever lowers a request or an acknowledge, which the other end takes as a normal
+step of the handshake, and neither end takes data that was not sent or was cleared while in flight.
+
+With the synchronizers' two stages, and one more cycle at each when its first stage goes
+metastable, a bundle arrives in clk_dsp at most one pclk and four clk_dsp cycles after the end of
+the write that asked for it, 93 ns at 75 MHz and 25 MHz. When a transfer is already open, it arrives
+at most nine pclk and twelve clk_dsp cycles after that end (520 ns), because the open handshake must
+first complete its four phases. The snapshot repeats at most every eight pclk and nine clk_dsp
+cycles, and it reaches pclk at most four pclk and one clk_dsp cycle after it was taken, so STATUS
+and the DELAY read fields are at most twelve pclk and ten clk_dsp cycles old (613 ns).
 
 Change the constellation, the step size or the adaptation enables while the stream is stopped.
 Changed during traffic, the symbols in flight at the change can use either value.
@@ -361,9 +405,16 @@ Resets
 ------
 
 Each domain has its own active-low reset (``rst_dsp_n``, ``rst_afe_n``, ``presetn``), asserted
-asynchronously and released through a ``reset_sync``. Every FIFO end and every handshake end is
-reset by the logical AND of the resets of both its domains, synchronized into its own clock, so
-each reset clears both ends of every crossing it meets and no transfer is replayed after it.
+asynchronously and released through a ``reset_sync``. A flop is cleared at once only by the reset of
+its own clock domain, so that the assertion of another domain's reset never changes the inputs of
+its logic between two clock edges. The clk_afe side is the one exception: rst_dsp_n clears it as
+well, because clk_afe may be stopped. Another domain's reset arrives as a level through a
+``sync_2ff``: rst_dsp_n in pclk, where it ends a waiting coefficient access, sets STATUS.dsp_reset
+and asks for a new control transfer, and rst_afe_n in clk_dsp, where it empties the read side of
+the FIFOs and masks the drop toggle. The write pointers and the drop toggle enter clk_dsp through
+three stages, so the change that rst_afe_n makes to them arrives no earlier than the synchronized
+reset. The check in tests/reset_domains lists every flop whose logic takes a flop that another
+reset clears at once, and requires that there is none.
 
 .. list-table::
    :header-rows: 1
@@ -372,34 +423,38 @@ each reset clears both ends of every crossing it meets and no transfer is replay
      - Clears
      - Minimum length
    * - rst_afe_n
-     - afe_capture, both ends of the four FIFOs
+     - afe_capture and the write side of the four FIFOs at once, their read side two clk_dsp
+       edges later
      - 3 clk_afe periods (200 ns at F = 10)
    * - rst_dsp_n
-     - The clk_dsp domain, both ends of the FIFOs and the APB handshakes
+     - The clk_dsp domain and the clk_afe side at once, the pclk end of the APB handshakes two
+       pclk edges later
      - 3 clk_afe periods (200 ns at F = 10)
    * - presetn
-     - apb_regs in pclk, both ends of the APB handshakes
+     - apb_regs in pclk
      - 3 pclk periods (120 ns)
 
 rst_afe_n alone
    Samples are dropped and the FIFOs are empty, so no frame starts. The frames in flight complete
-   and their outputs are sent. Coefficients, delays and offsets are kept. The drop toggle and its
-   edge detector in clk_dsp are cleared together, so the reset sets no sticky flag. After release,
-   samples are accepted from the next pair boundary.
+   and their outputs are sent. Coefficients, delays and offsets are kept. The change of the drop
+   toggle is masked while the synchronized reset is low, so the reset sets no sticky flag. After
+   release, samples are accepted from the next pair boundary.
 
 rst_dsp_n alone
    The clk_dsp domain returns to reset: working copies 0, delays 0, offsets 0, sample count 0,
    sweep index 0, stream buffer empty, sticky flags clear. The FIFOs are emptied. An APB access to a
-   coefficient while rst_dsp_n is asserted, or that is waiting when it is asserted, completes with
-   PSLVERR and has no effect. The control registers keep their values. After release the engines
+   coefficient while rst_dsp_n is asserted, or that is waiting when pclk sees it asserted, completes
+   with PSLVERR and has no effect. The control registers keep their values. After release the engines
    clear their accumulators, apb_regs sends the current control values as a new transfer, and the
    core is ready when both have happened and ``enable`` is set. Only then do the FIFOs accept
    samples, so the first frame starts with exactly two samples in every FIFO.
 
 presetn alone
-   The control registers return to their reset values and the handshakes are cleared. The clk_dsp
-   domain keeps running with its last settings until the transfer that follows the release, which
-   carries the reset values (with ``enable`` at 0, so the FIFOs stop accepting and frames stop).
+   The control registers return to their reset values. The clk_dsp side of the handshakes is not
+   reset. A control bundle or a coefficient access that it has already taken completes there, so a
+   coefficient write that presetn cuts off may or may not take effect. The clk_dsp domain keeps
+   running with its last settings until the transfer that follows the release, which carries the
+   reset values (with ``enable`` at 0, so the FIFOs stop accepting and frames stop).
 
 The core is ready when the clearing sweep has ended, a control bundle has arrived since the last
 rst_dsp_n, and ``enable`` is set.
