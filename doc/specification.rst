@@ -557,8 +557,10 @@ rows face their read data into a centre band and their write ports into outer ba
    * - Centre band, about 650 um
      - The eight lanes against their SRAM's read pins, delay trackers, combiners, slicers and LMS
        datapaths
-   * - South and north bands, about 80 um
-     - Bulk-delay write and address logic, LMS re-read capture, LMS write-back
+   * - South and north bands, at least 80 um
+     - Bulk-delay write and address logic, LMS re-read capture, LMS write-back. Each SRAM row's
+       top edge lies 0.8 um above a multiple of 6.9 um, the global-routing cell, snapped away from
+       the core edge
    * - Channel between columns 1 and 2, about 80 um
      - The framer bus, kept clear by a placement blockage except for its own buffers
    * - Channel between columns 2 and 3, about 80 um

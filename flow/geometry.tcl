@@ -53,6 +53,9 @@ namespace eval floorplan {
     }
 
     # South edge of an SRAM row, with the top edge on the routable offset
+    # Snap away from the core edge, so that neither outer band is narrower than
+    # outer_band. Rounding the north row up once left a 77 um band, and global
+    # routing overflowed along the north SRAMs' pin edge.
     proc row_y {row} {
         variable sram_height
         variable outer_band
@@ -61,10 +64,11 @@ namespace eval floorplan {
         lassign [core] llx lly urx ury
         if {$row eq "south"} {
             set top [expr {$lly + $outer_band + $sram_height}]
+            set top [expr {ceil(($top - $top_offset) / $top_pitch) * $top_pitch + $top_offset}]
         } else {
             set top [expr {$ury - $outer_band}]
+            set top [expr {floor(($top - $top_offset) / $top_pitch) * $top_pitch + $top_offset}]
         }
-        set top [expr {round(($top - $top_offset) / $top_pitch) * $top_pitch + $top_offset}]
         return [expr {$top - $sram_height}]
     }
 
