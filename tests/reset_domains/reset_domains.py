@@ -237,35 +237,31 @@ class Design:
 
     # Step towards the reset ports through logic and the clear-to-output arcs of flops
     def expand_assertion(self, bit):
-        source = self.driver.get(bit)
-        if source is None:
-            self.errors.append("undriven bit %s on a reset path" % self.label(bit))
-            return 0, []
-        if source[0] == "port":
-            return self.reset_mask(source[1]), []
-        if source[0] == "gate":
-            return 0, source[1]
-        if source[0] == "clock_gate":
-            clock, enables = self.clock_gates[source[1]]
-            return 0, clock + enables
-        if source[0] == "storage":
-            return 0, self.storage[source[1]]["asynchronous"]
-        return 0, []
+        return self.expand(bit, True)
 
     # Step through logic only and take A(s) at every flop
     def expand_data(self, bit):
+        return self.expand(bit, False)
+
+    def expand(self, bit, through_flops):
         source = self.driver.get(bit)
         if source is None:
-            self.undriven.add(bit)
+            if through_flops:
+                self.errors.append("undriven bit %s on a reset path" % self.label(bit))
+            else:
+                self.undriven.add(bit)
             return 0, []
-        if source[0] == "port":
+        kind = source[0]
+        if kind == "port":
             return self.reset_mask(source[1]), []
-        if source[0] == "gate":
+        if kind == "gate":
             return 0, source[1]
-        if source[0] == "clock_gate":
+        if kind == "clock_gate":
             clock, enables = self.clock_gates[source[1]]
             return 0, clock + enables
-        if source[0] == "storage":
+        if kind == "storage":
+            if through_flops:
+                return 0, self.storage[source[1]]["asynchronous"]
             return self.assertion[source[1]], []
         return 0, []
 

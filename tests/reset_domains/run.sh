@@ -80,7 +80,7 @@ write_json $json
 # Run the check on the bad case, which must fail on exactly its one register
 echo "reset_domains: bad case $case_folder"
 step=$(date +%s.%N)
-netlist two_resets "" "$build/two_resets.json" "$case_folder"/*.sv || fail "yosys failed on the bad case"
+netlist two_resets "" "$build/two_resets.json" "$case_folder"/two_resets.sv rtl/sync_2ff.sv || fail "yosys failed on the bad case"
 timeout 120 python3 tests/reset_domains/reset_domains.py "$build/two_resets.json" --top two_resets \
   --resets rst_a_n rst_b_n > "$build/two_resets.txt" 2>&1
 status=$?
