@@ -71,8 +71,7 @@
       "+test=converge1024",
       "+test=tracker",
       "+test=apbcoef",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
+      "+test=resets +seed=1 +seeds=2",
       "+test=fifo",
       "+test=delays",
       "+test=backpressure",

@@ -91,7 +91,9 @@ module bodkin_xpic_tb;
   string case_name = "";
   string case_root = "tests/cases";
   int seed = 1;
+  int seeds = 1;
   bit configured = 1'b0;
+  real start_time = 0.0;
   real dsp_period = 13.333;
   real dsp_high = 6.666;
   real dsp_low = 6.667;
@@ -226,14 +228,16 @@ module bodkin_xpic_tb;
              name, n_samples, n_outputs, n_setup, n_events, n_trace, case_ctrl);
   endtask
 
-  // Clocks
+  // Clocks, which stop at the end of a period when configured falls and start again at its rise
   initial begin : dsp_clock
-    wait (configured);
     forever begin
-      clk_dsp = 1'b1;
-      #(dsp_high);
-      clk_dsp = 1'b0;
-      #(dsp_low);
+      wait (configured);
+      while (configured) begin
+        clk_dsp = 1'b1;
+        #(dsp_high);
+        clk_dsp = 1'b0;
+        #(dsp_low);
+      end
     end
   end
 
@@ -241,13 +245,15 @@ module bodkin_xpic_tb;
     dsp_cycle <= dsp_cycle + 1;
 
   initial begin : apb_clock
-    wait (configured);
-    #(pclk_phase);
     forever begin
-      pclk = 1'b1;
-      #(PCLK_PERIOD / 2.0);
-      pclk = 1'b0;
-      #(PCLK_PERIOD / 2.0);
+      wait (configured);
+      #(pclk_phase);
+      while (configured) begin
+        pclk = 1'b1;
+        #(PCLK_PERIOD / 2.0);
+        pclk = 1'b0;
+        #(PCLK_PERIOD / 2.0);
+      end
     end
   end
 
@@ -284,42 +290,46 @@ module bodkin_xpic_tb;
     real jitter_next;
     real period;
     real data_delay;
-    jitter_now = 0.0;
-    wait (configured);
     forever begin
-      if (!afe_run) begin
-        clk_afe = 1'b0;
-        wait (afe_run);
-        if (afe_restart_delay >= 0.0)
-          #(afe_restart_delay);
-        else
-          #(random_real(3.0, afe_nominal));
-        jitter_now = 0.0;
-      end
-      clk_afe = 1'b1;
-      afe_edges++;
-      afe_registered_position = afe_bus_position;
-      if (afe_bus_position >= 0)
-        afe_case_words++;
-      period = afe_period;
-      if (afe_fast_edges > 0) begin
-        period = afe_fast_period;
-        afe_fast_edges--;
-      end
+      wait (configured);
+      jitter_now = 0.0;
+      while (configured) begin
+        if (!afe_run) begin
+          clk_afe = 1'b0;
+          wait (afe_run || !configured);
+          if (!configured)
+            break;
+          if (afe_restart_delay >= 0.0)
+            #(afe_restart_delay);
+          else
+            #(random_real(3.0, afe_nominal));
+          jitter_now = 0.0;
+        end
+        clk_afe = 1'b1;
+        afe_edges++;
+        afe_registered_position = afe_bus_position;
+        if (afe_bus_position >= 0)
+          afe_case_words++;
+        period = afe_period;
+        if (afe_fast_edges > 0) begin
+          period = afe_fast_period;
+          afe_fast_edges--;
+        end
 
-      // Change the bus within the high phase, which the fast stretch can make shorter than the sample delay
-      data_delay = afe_data_delay < period / 2.0 - 1.0 ? afe_data_delay : period / 2.0 - 1.0;
-      #(data_delay);
-      load_afe_bus();
-      #(period / 2.0 - data_delay);
-      clk_afe = 1'b0;
-      if (afe_stop_at >= 0 && afe_registered_position == afe_stop_at) begin
-        afe_stop_at = -1;
-        afe_run = 1'b0;
-      end else begin
-        jitter_next = random_real(-afe_jitter, afe_jitter);
-        #(period / 2.0 + jitter_next - jitter_now);
-        jitter_now = jitter_next;
+        // Change the bus within the high phase, which the fast stretch can make shorter than the sample delay
+        data_delay = afe_data_delay < period / 2.0 - 1.0 ? afe_data_delay : period / 2.0 - 1.0;
+        #(data_delay);
+        load_afe_bus();
+        #(period / 2.0 - data_delay);
+        clk_afe = 1'b0;
+        if (afe_stop_at >= 0 && afe_registered_position == afe_stop_at) begin
+          afe_stop_at = -1;
+          afe_run = 1'b0;
+        end else begin
+          jitter_next = random_real(-afe_jitter, afe_jitter);
+          #(period / 2.0 + jitter_next - jitter_now);
+          jitter_now = jitter_next;
+        end
       end
     end
   end
@@ -587,49 +597,56 @@ module bodkin_xpic_tb;
 
   initial begin : stream_side
     bit tready_now;
-    wait (configured);
     forever begin
-      @(posedge clk_dsp);
-      #1.0;
-      tready_now = next_tready();
-      m_axis_tready = tready_now;
-      txf_previous_data = txf_in_data;
-      txf_previous_valid = txf_in_valid;
-      txf_in_data = {random32(), random32()};
-      txf_in_valid = 1'(random32());
-      #(dsp_period - 2.0);
+      wait (configured);
 
-      // Pass-through, exactly one stage once the reset has passed
-      if (!rst_dsp_n) begin
-        dsp_reset_age = 0;
-        if (txf_out_valid !== 1'b0)
-          report_error("txf_out_valid not low while rst_dsp_n is asserted");
-      end else begin
-        if (dsp_reset_age < 1000)
-          dsp_reset_age++;
-        if (dsp_reset_age == 1 && txf_out_valid !== 1'b0)
-          report_error("txf_out_valid not low in the first cycle after rst_dsp_n");
-        else if (dsp_reset_age <= 3 && txf_out_valid !== 1'b0 && txf_out_valid !== txf_previous_valid)
-          report_error("txf_out_valid wrong shortly after rst_dsp_n");
-        else if (dsp_reset_age > 3 && (txf_out_valid !== txf_previous_valid || txf_out_data !== txf_previous_data))
-          report_error($sformatf("pass-through gives %0b/0x%016x, expected %0b/0x%016x",
-                                 txf_out_valid, txf_out_data, txf_previous_valid, txf_previous_data));
-      end
+      // Skip the first clk_dsp edge, which rises in the step that raises configured and would race this wait
+      @(negedge clk_dsp or negedge configured);
+      while (configured) begin
+        @(posedge clk_dsp or negedge configured);
+        if (!configured)
+          break;
+        #1.0;
+        tready_now = next_tready();
+        m_axis_tready = tready_now;
+        txf_previous_data = txf_in_data;
+        txf_previous_valid = txf_in_valid;
+        txf_in_data = {random32(), random32()};
+        txf_in_valid = 1'(random32());
+        #(dsp_period - 2.0);
 
-      // Stream
-      if (!rst_dsp_n) begin
-        if (m_axis_tvalid !== 1'b0)
-          report_error("m_axis_tvalid not low while rst_dsp_n is asserted");
-        hold_pending = 1'b0;
-      end else if (configured && dsp_reset_age > 0) begin
-        if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1)
-          report_error("m_axis_tvalid unknown");
-        if (hold_pending && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== hold_data))
-          report_error($sformatf("pair 0x%012x changed or withdrawn before it was taken", hold_data));
-        hold_pending = m_axis_tvalid === 1'b1 && !tready_now;
-        hold_data = m_axis_tdata;
-        if (m_axis_tvalid === 1'b1 && tready_now)
-          note_output(m_axis_tdata);
+        // Pass-through, exactly one stage once the reset has passed
+        if (!rst_dsp_n) begin
+          dsp_reset_age = 0;
+          if (txf_out_valid !== 1'b0)
+            report_error("txf_out_valid not low while rst_dsp_n is asserted");
+        end else begin
+          if (dsp_reset_age < 1000)
+            dsp_reset_age++;
+          if (dsp_reset_age == 1 && txf_out_valid !== 1'b0)
+            report_error("txf_out_valid not low in the first cycle after rst_dsp_n");
+          else if (dsp_reset_age <= 3 && txf_out_valid !== 1'b0 && txf_out_valid !== txf_previous_valid)
+            report_error("txf_out_valid wrong shortly after rst_dsp_n");
+          else if (dsp_reset_age > 3 && (txf_out_valid !== txf_previous_valid || txf_out_data !== txf_previous_data))
+            report_error($sformatf("pass-through gives %0b/0x%016x, expected %0b/0x%016x",
+                                   txf_out_valid, txf_out_data, txf_previous_valid, txf_previous_data));
+        end
+
+        // Stream
+        if (!rst_dsp_n) begin
+          if (m_axis_tvalid !== 1'b0)
+            report_error("m_axis_tvalid not low while rst_dsp_n is asserted");
+          hold_pending = 1'b0;
+        end else if (configured && dsp_reset_age > 0) begin
+          if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1)
+            report_error("m_axis_tvalid unknown");
+          if (hold_pending && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== hold_data))
+            report_error($sformatf("pair 0x%012x changed or withdrawn before it was taken", hold_data));
+          hold_pending = m_axis_tvalid === 1'b1 && !tready_now;
+          hold_data = m_axis_tdata;
+          if (m_axis_tvalid === 1'b1 && tready_now)
+            note_output(m_axis_tdata);
+        end
       end
     end
   end
@@ -654,7 +671,7 @@ module bodkin_xpic_tb;
   // Keep an access that starts now clear of a pclk edge, to avoid a race with the edge
   task automatic clear_of_pclk_edge();
     real since_edge;
-    since_edge = $realtime - pclk_phase;
+    since_edge = $realtime - start_time - pclk_phase;
     since_edge = since_edge - PCLK_PERIOD * $floor(since_edge / PCLK_PERIOD);
     if (since_edge < 1.0 || since_edge > PCLK_PERIOD - 1.0)
       #2.0;
@@ -756,7 +773,7 @@ module bodkin_xpic_tb;
           presetn = 1'b1;
       end
     join
-    $display("INFO all resets released (%0.3f ns)", $realtime);
+    $display("INFO all resets released (%0.3f ns)", $realtime - start_time);
     #(6.0 * afe_nominal);
     stop_afe_clock();
   endtask
@@ -1511,7 +1528,7 @@ module bodkin_xpic_tb;
         compare_on = 1'b0;
         rst_dsp_n = 1'b0;
         reset_asserted_at = $realtime;
-        $display("INFO rst_dsp_n asserted at %0.3f ns, output %0d", $realtime, outputs_case);
+        $display("INFO rst_dsp_n asserted at %0.3f ns, output %0d", $realtime - start_time, outputs_case);
       end
     join
 
@@ -1593,7 +1610,7 @@ module bodkin_xpic_tb;
         #(random_real(0.0, 2.0 * PCLK_PERIOD));
         presetn = 1'b0;
         reset_asserted_at = $realtime;
-        $display("INFO presetn asserted at %0.3f ns, output %0d", $realtime, outputs_case);
+        $display("INFO presetn asserted at %0.3f ns, output %0d", $realtime - start_time, outputs_case);
       end
     join
     #(reset_asserted_at + apb_reset_min - $realtime);
@@ -1631,7 +1648,7 @@ module bodkin_xpic_tb;
     rst_afe_n = 1'b0;
     asserted_cycle = dsp_cycle;
     outputs_at_assert = outputs_case;
-    $display("INFO rst_afe_n asserted at %0.3f ns, output %0d", $realtime, outputs_case);
+    $display("INFO rst_afe_n asserted at %0.3f ns, output %0d", $realtime - start_time, outputs_case);
 
     // Outputs of the frames in flight must still match
     fork
@@ -1737,23 +1754,97 @@ module bodkin_xpic_tb;
     check_final_state(info[12]);
   endtask
 
-  // Test selection
-  initial begin : main
-    real period;
-    int chosen_seed;
-    if ($value$plusargs("period_ns=%f", period))
-      dsp_period = period;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if ($value$plusargs("seed=%d", chosen_seed))
-      seed = chosen_seed;
-    if (!$value$plusargs("case_root=%s", case_root))
-      case_root = "tests/cases";
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case_name = "short";
-      if (file_exists({case_root, "/", test_name, "/info.hex"}))
-        case_name = test_name;
-    end
+  // Stop every clock with all resets asserted and return the bench to its state at time 0, so that the next
+  // seed runs as a run of its own would. The design keeps only what its resets leave, such as SRAM contents.
+  task automatic stop_for_next_seed();
+    $display("INFO seed %0d done, every clock stops with all resets asserted (%0.3f ns)", seed, $realtime);
+    rst_dsp_n = 1'b0;
+    rst_afe_n = 1'b0;
+    presetn = 1'b0;
+    afe_run = 1'b0;
+    configured = 1'b0;
+
+    // Let every clock finish its period
+    #(2.0 * afe_nominal + PCLK_PERIOD);
+
+    // Ports
+    afe_data = '0;
+    m_axis_tready = 1'b0;
+    apb_paddr = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pwdata = '0;
+    txf_in_data = '0;
+    txf_in_valid = 1'b0;
+
+    // Sample bus source
+    afe_from_case = 1'b0;
+    afe_position = 0;
+    afe_junk_left = 0;
+    afe_bus_position = -1;
+    afe_registered_position = -1;
+    afe_stop_at = -1;
+    afe_edges = 0;
+    afe_case_words = 0;
+    afe_fast_edges = 0;
+    afe_fast_period = 0.0;
+    afe_restart_delay = -1.0;
+
+    // APB master
+    apb_last_waits = 0;
+    apb_done_time = 0.0;
+
+    // Stream sink
+    tready_mode = 0;
+    tready_percent = 100;
+    tready_low_max = 2 * TAPS;
+    tready_high_min = 6;
+    tready_phase_left = 0;
+    tready_phase_high = 1'b1;
+    compare_on = 1'b0;
+    expected_next = 0;
+    outputs_case = 0;
+    outputs_total = 0;
+    gap_allowed = 0;
+    gap_size = 0;
+    accepted_since_stall = 0;
+    accepted_before_gap = -1;
+    measure_on = 1'b0;
+    last_output_cycle = -1;
+    previous_gap = -1;
+    spacing_first_cycle = -1;
+    spacing_last_cycle = -1;
+    spacing_count = 0;
+    spacing_max = 0;
+    adaptation_max = 0;
+    current_qam = 1;
+    txf_previous_data = '0;
+    txf_previous_valid = 1'b0;
+    dsp_reset_age = 0;
+    hold_pending = 1'b0;
+    hold_data = '0;
+
+    // Case and background work
+    pause_cycles = 400;
+    coef_reads_checked = 0;
+    delay_moves_up = 0;
+    delay_moves_down = 0;
+    delay_rebase = 1'b0;
+    next_event = 0;
+    hook_kind = 0;
+    open_done = 1'b0;
+    open_slverr = 1'b0;
+    open_aborted = 1'b0;
+    open_data = '0;
+    reset_asserted_at = 0.0;
+  endtask
+
+  // One seed from power-on
+  task automatic run_seed(input int chosen_seed);
+    longint first_cycle;
+    longint first_checked;
+    seed = chosen_seed;
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
     if (random_state == 0)
       random_state = 32'h1;
@@ -1780,9 +1871,14 @@ module bodkin_xpic_tb;
              test_name, seed, dsp_period, afe_nominal, afe_jitter, afe_data_delay);
 
     load_case(case_name);
-    watchdog_ns = real'(n_samples) * afe_nominal * (test_name == "resets" ? 4.0 : 2.0) + 2.0e5;
+
+    // One watchdog covers every seed
+    watchdog_ns = real'(seeds) * (real'(n_samples) * afe_nominal * (test_name == "resets" ? 4.0 : 2.0) + 2.0e5);
 
     // Power-on reset with every clock running
+    first_cycle = dsp_cycle;
+    first_checked = checked_total;
+    start_time = $realtime;
     afe_run = 1'b1;
     configured = 1'b1;
     #(random_real(afe_reset_min, 2.0 * afe_reset_min));
@@ -1829,6 +1925,43 @@ module bodkin_xpic_tb;
       run_entering();
     else
       report_error($sformatf("unknown test %s", test_name));
+    if (seeds > 1)
+      $display("INFO seed %0d: %0d clk_dsp cycles, %0d outputs checked",
+               seed, dsp_cycle - first_cycle, checked_total - first_checked);
+  endtask
+
+  // Test selection
+  initial begin : main
+    real period;
+    int value;
+    int first_seed;
+    if ($value$plusargs("period_ns=%f", period))
+      dsp_period = period;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    first_seed = 1;
+    if ($value$plusargs("seed=%d", value))
+      first_seed = value;
+    if ($value$plusargs("seeds=%d", value))
+      seeds = value;
+    if (!$value$plusargs("case_root=%s", case_root))
+      case_root = "tests/cases";
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "short";
+      if (file_exists({case_root, "/", test_name, "/info.hex"}))
+        case_name = test_name;
+    end
+    if (seeds < 1) begin
+      report_error($sformatf("+seeds=%0d, at least 1 is needed", seeds));
+      finish_run();
+    end
+
+    // Each further seed starts from a full reset with the clocks restarted
+    for (int index = 0; index < seeds; index++) begin
+      if (index > 0)
+        stop_for_next_seed();
+      run_seed(first_seed + index);
+    end
     finish_run();
   end
 

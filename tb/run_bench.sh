@@ -15,7 +15,7 @@ cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=converge16" "+test=converge1024" "+test=tracker" "+test=apbcoef"
-        "+test=resets +seed=1" "+test=resets +seed=2" "+test=fifo" "+test=delays" "+test=backpressure"
+        "+test=resets +seed=1 +seeds=2" "+test=fifo" "+test=delays" "+test=backpressure"
         "+test=limits" "+test=extremes" "+test=entering")
 fi
 
@@ -58,7 +58,7 @@ for run in "${runs[@]}"; do
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf 'bench: %-24s %-4s %6.2f s  %s\n' "$name" "$verdict" "$seconds" \
+  printf 'bench: %-28s %-4s %6.2f s  %s\n' "$name" "$verdict" "$seconds" \
     "$(grep -h '^FIGURE' "$log" | grep -v 'FIGURE cycles ' | tr '\n' ' ')"
   if [ "$verdict" = FAIL ]; then
     grep -m 3 "BENCH FAIL" "$log" | sed 's/^/    /' || tail -n 3 "$log" | sed 's/^/    /'

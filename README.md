@@ -72,7 +72,7 @@ SIGNOFF PASS counts as signed off.
 | Command | What it does |
 |---|---|
 | `make test` | The test command, run by CI: sign-off's lock, design, bench, coverage and mutant checks, then the flow through global placement with the flow, floorplan and early sign-off checks |
-| `tb/run_bench.sh` | Builds the testbench with Verilator and runs its eleven runs |
+| `tb/run_bench.sh` | Builds the testbench with Verilator and runs its twelve runs |
 | `tests/fourstate/run.sh` | Four-state Icarus check that no control output is unknown after reset |
 | `tests/scan_shift/run.sh [DB]` | Traces the eight scan chains and shifts a pattern through each |
 | `python3 -m model.make_cases` | Writes the bench cases in tests/cases from the reference model |
