@@ -181,9 +181,10 @@ of 4F or more, or a coefficient while the clk_dsp domain is in reset completes w
 high, reads 0 and has no effect. So does a write to DELAY whose bits 7:0 exceed 192. A write to ID
 is ignored and completes without error.
 
-rst_dsp_n reaches pclk as a level through a two-flop synchronizer, so STATUS.dsp_reset follows it
-by two pclk cycles when it falls and when it rises. A coefficient access that starts within the two
-cycles after rst_dsp_n rises can still end with apb_pslverr, and one that is waiting ends with
+rst_dsp_n reaches pclk as a level through a two-flop synchronizer, behind a flop pair that it
+clears at once. STATUS.dsp_reset therefore rises two pclk cycles after rst_dsp_n falls and falls
+four pclk cycles after it rises. A coefficient access that starts within those four cycles after
+rst_dsp_n rises can still end with apb_pslverr, and one that is waiting ends with
 apb_pslverr once STATUS.dsp_reset is set. presetn is released through a two-flop synchronizer as
 well, and a transfer whose setup phase falls into the two cycles after its release is served from
 its access phase with wait states. A register read then returns the value at the edge at which

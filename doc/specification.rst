@@ -408,8 +408,8 @@ Each domain has its own active-low reset (``rst_dsp_n``, ``rst_afe_n``, ``preset
 asynchronously and released through a ``reset_sync``. A flop is cleared at once only by the reset of
 its own clock domain, so that the assertion of another domain's reset never changes the inputs of
 its logic between two clock edges. The clk_afe side is the one exception: rst_dsp_n clears it as
-well, because clk_afe may be stopped. Another domain's reset arrives as a level through a
-``sync_2ff``: rst_dsp_n in pclk, where it ends a waiting coefficient access, sets STATUS.dsp_reset
+well, because clk_afe may be stopped. Another domain's reset is caught by a flop pair that it
+clears at once, and arrives from there as a level through a ``sync_2ff``: rst_dsp_n in pclk, where it ends a waiting coefficient access, sets STATUS.dsp_reset
 and asks for a new control transfer, and rst_afe_n in clk_dsp, where it empties the read side of
 the FIFOs and masks the drop toggle. The write pointers and the drop toggle enter clk_dsp through
 three stages, so the change that rst_afe_n makes to them arrives no earlier than the synchronized
@@ -424,11 +424,11 @@ reset clears at once, and requires that there is none.
      - Minimum length
    * - rst_afe_n
      - afe_capture and the write side of the four FIFOs at once, their read side two clk_dsp
-       edges later
+       edges later (released four edges after rst_afe_n)
      - 3 clk_afe periods (200 ns at F = 10)
    * - rst_dsp_n
      - The clk_dsp domain and the clk_afe side at once, the pclk end of the APB handshakes two
-       pclk edges later
+       pclk edges later (released four edges after rst_dsp_n)
      - 3 clk_afe periods (200 ns at F = 10)
    * - presetn
      - apb_regs in pclk

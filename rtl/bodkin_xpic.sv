@@ -47,7 +47,9 @@ module bodkin_xpic #(
     logic             fifo_arst_n;
     logic             prst_n;
     logic             fifo_raw_n;
+    logic             afe_caught;
     logic             afe_up;
+    logic             dsp_caught_p;
     logic             fifo_clear;
     logic             dsp_up_p;
 
@@ -193,20 +195,37 @@ module bodkin_xpic #(
     );
 
     // Bring rst_afe_n into clk_dsp and rst_dsp_n into pclk as levels
+    // Each reset is first caught by a flop pair that it clears at once, so that
+    // the level synchronizer behind it starts from a clocked flop and even a
+    // short reset is seen.
+    sync_2ff u_catch_afe (
+        .clk   (clk_dsp),
+        .rst_n (rst_afe_n),
+        .d     (1'b1),
+        .q     (afe_caught)
+    );
+
     sync_2ff u_sync_afe_up (
         .clk   (clk_dsp),
         .rst_n (drst_n),
-        .d     (rst_afe_n),
+        .d     (afe_caught),
         .q     (afe_up)
     );
 
     assign fifo_clear = !afe_up;
 
+    sync_2ff u_catch_dsp (
+        .clk   (pclk),
+        .rst_n (rst_dsp_n),
+        .d     (1'b1),
+        .q     (dsp_caught_p)
+    );
+
     // No reset, so that presetn leaves the view of rst_dsp_n as it is
     sync_2ff u_sync_dsp_up (
         .clk   (pclk),
         .rst_n (1'b1),
-        .d     (rst_dsp_n),
+        .d     (dsp_caught_p),
         .q     (dsp_up_p)
     );
 
