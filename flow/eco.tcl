@@ -134,7 +134,10 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # Rerouted nets change their neighbours' coupling, and in trial E13 that took
 # func setup at ss from 0.325 to 0.317 ns on a path that no edit touched. The
 # repair sees the functional constraints with the test controls held, so it
-# works on sign-off's paths only, and it aims 15 ps above the reference.
+# works on sign-off's paths only, and it aims 15 ps above the reference, or
+# at ECO_SETUP_MARGIN when the route missed setup. The session's estimate of
+# the nets that a repair touches read up to 0.15 ns better than their
+# extraction in run R15, hence the default.
 set setup_reference ""
 foreach file [glob -nocomplain [env_or ECO_FIGURES_BEFORE /nonexistent]/*.ss_100C_1v60.txt] {
     set stream [open $file]
@@ -149,9 +152,11 @@ if {$setup_reference ne ""} {
     source $::env(BODKIN_ROOT)/constraints/func.sdc
     set_propagated_clock [all_clocks]
     set setup_now [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+    set setup_floor [env_or ECO_SETUP_MARGIN 0.15]
     puts [format "ECO: func setup WNS %.4f ns at slow against %.4f before the stage" $setup_now $setup_reference]
-    if {$setup_now < $setup_reference + 0.005} {
-        repair_timing -setup -setup_margin [format %.4f [expr {$setup_reference + 0.015}]] -verbose
+    if {$setup_now < max($setup_reference + 0.005, $setup_floor)} {
+        set setup_target [expr {max($setup_reference + 0.015, $setup_floor)}]
+        repair_timing -setup -setup_margin [format %.4f $setup_target] -verbose
     }
 }
 report_figures repaired
