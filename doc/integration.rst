@@ -7,7 +7,9 @@ asynchronous clocks and three resets, and join its supplies at the ends of its m
 the block does at its ports and registers is given in the interface description, and how it works
 in the specification. These notes give what the block needs from the chip and what it gives.
 
-Figures name the run that made them. R12 is the routed and streamed layout of release 1.4 and S16
+These notes describe the hand-off of release 1.4. The RTL has been corrected since, and its layout
+(run R16) is not released yet, so none of its figures appear here. Figures name the run that made
+them. R12 is the routed and streamed layout of release 1.4 and S16
 the sign-off run on it (see the document Runs and its record Release 1.4: runs R11 and R12).
 "make handoff on R12" means the hand-off views built from the database of R12 with the parasitics
 that S16 extracted. S16 gives SIGNOFF PASS, and every item of the project's own clock check passes

@@ -4,8 +4,8 @@ Bodkin-XPIC specification
 Bodkin-XPIC is the receive equalizer of a split-mount microwave modem. It takes four complex sample
 streams (antennas A and B, polarizations H and V), cancels the cross-polarization interference,
 combines the two antennas and delivers one equalized symbol pair per symbol period. It is one flat
-block, ``bodkin_xpic``, of 94,593 sky130hd cells after synthesis in the flow (release run R13) and
-six SRAM macros, clocked at 75 MHz.
+block, ``bodkin_xpic``, of 94,597 sky130hd cells after synthesis in the flow (run R16) and six SRAM
+macros, clocked at 75 MHz.
 
 This document is the specification of the block, with its floorplan and clocking. The ports and
 registers are given in the interface description, which is written to be verified from.
@@ -25,7 +25,7 @@ The RTL is frozen at TAPS = 10. Placement at the slow corner with scan flops, cl
 and uncertainty came within 0.14 ns of setup with ideal clocks (run P7), and the routed layout met
 setup and hold in func at every corner (sign-off run S3), so no pipeline change is called for. The
 one setup miss, in shift, lies in how the scan enable is constrained, not in the pipeline. The
-corrections made to the RTL after the freeze were laid out again from synthesis (release run R13).
+corrections made to the RTL after the freeze were laid out again from synthesis (runs R13 to R16).
 For that netlist, 46% starting utilization and a 4:3 outline give a die of 2308.74 by 1738.08 um
 (4,012,795 um2) and a core of 2288.50 by 1716.32 um.
 

@@ -704,6 +704,50 @@ count standard cells without taps and macros.
      - 104,787 placed, taps and diodes included
      - 49.42%
      - release_1_4.rst
+   * - R13
+     - cfed9db (corrected RTL: 21-bit lane terms, entering-slot writes, reset levels), make signoff from a clean clone
+     - Global route, stopped by GRT-0116 along the north SRAMs' write edge
+     -
+     -
+     -
+     - 74
+     -
+     -
+     -
+     - release_1_5.rst
+   * - R14
+     - 37fa01e (as R13, SRAM rows snapped away from the core edge), make signoff from a clean clone
+     - GDS, sign-off (design check failed: 13 bench runs), project scripts (pclk window missed)
+     - +0.301 extracted
+     - 0.00
+     - +0.060 at ff
+     - 0
+     - 0
+     - 106,011 placed, taps and diodes included
+     - 49.42%
+     - release_1_5.rst
+   * - R15
+     - 72f7148 (reset catchers, twelve bench runs), make signoff from a clean clone at 8 threads
+     - GDS, sign-off; setup missed after the ECO stage (-0.032), clk_dsp window missed
+     - -0.032 extracted
+     - -0.03
+     - +0.046 at ff
+     - 0
+     - 0
+     -
+     -
+     - release_1_5.rst
+   * - R16
+     - d88373b (ECO setup repair to 0.15 ns) on R15's route, make signoff from the ECO stage
+     - GDS, sign-off S17 (SIGNOFF PASS), project scripts (clk_dsp window missed)
+     - +0.074 extracted
+     - 0.00
+     - +0.037 at ff
+     - 0
+     - 0
+     - 105,890 placed, taps and diodes included
+     - 49.39%
+     - release_1_5.rst
 
 From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
 use placement parasitics and rows G the global routes' estimates. C1 and C3 ran on earlier
@@ -718,5 +762,6 @@ scaled by 1.3 for the slow corner.
 Rows R use extracted parasitics from sign-off once routed. Other records: trial_synthesis.rst
 (the choice of TAPS), signoff_first.rst (the first sign-off runs), clock_measure.rst (skew as
 spread), repeatability.rst (stage by stage against R7), eco.rst (the ECO stage, runs E1 to E10),
-clock_eco.rst (the clock ECO, trials X1 to X4 and runs E11 to E14). routed.png is written by make
-picture from the final database of R12, and signoff.csv by signoff run --record (S16 on R12).
+clock_eco.rst (the clock ECO, trials X1 to X4 and runs E11 to E14), release_1_5.rst (runs R13 to
+R16 on the corrected RTL). routed.png is written by make picture from the final database of R16,
+and signoff.csv by signoff run --record (S17 on R16).

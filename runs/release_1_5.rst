@@ -1,0 +1,226 @@
+Release 1.5 candidate: runs R13 to R16
+=======================================
+
+These runs lay out the corrected RTL again from synthesis, as the candidate for release 1.5. Five
+defects of release 1.4's RTL were mended together:
+
+- The lane term, the sum of two real products, is 21 bits wide. At 20 bits, x = w = -512-512j
+  wrapped pQ from +2^19 to -2^19 (bench run extremes, which failed on release 1.4's RTL with the
+  pair 0x800000000000 where 0x7FF000000000 was due).
+- An APB write to the word of an entering slot stands (bench run entering, which failed on release
+  1.4's RTL with COEF_H[0] reading 0 where 0xF448_1388 was written).
+- A reset's assertion no longer reaches another reset's registers unsynchronized. The reset domain
+  check (tests/reset_domains) reported 67 registers, 291 bits, on release 1.4's RTL, in the three
+  groups of the defect report: the APB transfer state in pclk (coef_pending, coef_wait,
+  ready_out, error_out, read_data), the clk_dsp registers fed from the handshakes (settings,
+  bundle_strobe, cfg_delay_load, flags, the engines' direct_busy, coef_attached and write-back
+  state), and the clk_dsp registers fed from the FIFO read side (flags[0], the sequencer's
+  started, frame_count and sweep_index, the bulk delays' head and counts). It reports none now.
+
+The flow is release 1.4's but for one floorplan rule (R13 below) and the ECO stage's setup repair
+(R15). The bench has twelve runs, the most that sign-off allows, so the two resets runs became one
+run over both seeds.
+
+R13: commit cfed9db, stopped in global routing
+----------------------------------------------
+
+R13 ran ``make signoff THREADS=10 CLOCK_THREADS=6 SIGNOFF_FLAGS=--record`` from a clean clone of
+commit cfed9db with an empty build folder. Synthesis gave 94,593 cells (R12: 93,869), and the
+outline grew by one row and six sites to 2308.74 by 1738.08 um. Global routing stopped the run
+after 2,144 s:
+
+.. code-block:: text
+
+   met2            502592        163965           32.62%             0 /  1 / 55
+   met3            520988        131679           25.27%             1 /  0 /  7
+   met4            355560         49356           13.88%             0 /  1 / 12
+   Total          1831402        502418           27.43%             1 /  2 / 74
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+All 67 entries of the congestion report lie in one row of routing cells, y 1649.1 to 1656.0 um,
+along the write-port edge of the north SRAMs (30 over u_delay2, 29 over u_delay3, 8 over
+u_lms_v), each a vertical edge of capacity 0 that one net needed. The SRAM rows are placed so that
+their top edge lies 0.8 um above a multiple of 6.9 um. With the taller core, rounding to the
+nearest such place moved the north row up by one routing cell, to a top edge of 1649.9 um, and
+left a north band of 77.3 um instead of R12's 81.5 um. The write-port nets of those SRAMs and
+their guard buffers live in that band.
+
+The snap now goes away from the core edge, down for the north row and up for the south row, so
+neither outer band is narrower than 80 um (commit 37fa01e). The north row's top edge is back at
+R12's 1643.0 um, with an 84.2 um band, and the south row is unchanged. R14 below routed globally
+with no overflow.
+
+R14: commit 37fa01e, laid out to the end, two faults found
+---------------------------------------------------------
+
+R14 ran the same command from a clean clone of commit 37fa01e. It took 7,135 s, and global
+routing ended with no overflow. Its sign-off gave SIGNOFF FAIL, 27 passed, with one failure: the
+bench had thirteen runs, one more than sign-off allows.
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 1 s
+           fail bench/runs: 13 runs (at most 12)
+
+Every other check passed, with func setup at +0.301 ns (ss), hold at +0.060 ns (ff), shift setup
+at +6.669 ns, clock-pin slew at typical 146.2 ps, IR drop 0.33% and DRC clean. The four-state
+check, the reset domain check and the scan shift simulation passed. make check-clocks failed on one
+item, and so did the ECO stage's own clock report:
+
+.. code-block:: text
+
+   FAIL pclk port registers within 3.0 to 3.5 ns: 41 outside, worst apb_prdata[17]$_DFFE_PN0P_/CLK at 3.565
+
+The pclk port registers lay at 3.367 to 3.565 ns, against 3.187 to 3.358 ns in R12. The tree stage
+had padded pclk to a mean of 3.063 ns against its target of 3.010 ns, because the last whole
+clkbuf_2 left the mean 0.09 ns short and the smallest trim cell overshot by 0.053 ns. The window's
+centre then lay 0.40 ns after that mean, where R12 had 0.26 ns. R14's pclk root net had 30
+registers and 59 clock gates (R13, of the same RTL, 54). The port registers sit behind gates,
+while the mean also counts the gates' own clock pins, so the offset between the two follows the
+tree's shape. R12's counts were not kept, so the cause of the larger offset is not settled.
+
+CI on the same RTL failed the flow check in all three SDCs, because the level synchronizers of the
+resets took the raw ports on their D pins and OpenSTA counts such an endpoint as unconstrained:
+
+.. code-block:: text
+
+   FAIL flow/bodkin_xpic.flow.sdc leaves nothing unconstrained:   u_sync_afe_up.stage1$_DFF_PN0_/D;   u_sync_dsp_up.stage1$_DFF_P_/D
+
+Sign-off's own constrained check passed them, with a note that they are timed by set_max_delay
+alone. Commit 72f7148 catches each reset in a flop pair that it clears at once and synchronizes
+that pair's output, and commit 87bc201 runs both seeds of the resets test in one bench run. R15
+lays out that RTL.
+
+R15: commit 72f7148, func setup missed after routing
+----------------------------------------------------
+
+R15 ran ``make signoff THREADS=8 CLOCK_THREADS=6 SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 72f7148. Its stages up to detailed routing took 74 min (synthesis 1 min 12 s, placement
+7 min, tree 14 min 35 s, global routing 15 min 31 s with no overflow, detailed routing 31 min 46 s
+to 0 violations). The ECO stage's own extraction then read func setup at ss at -0.071 ns, on one
+endpoint:
+
+.. code-block:: text
+
+   mode=func corner=ss_100C_1v60 setup_wns=-0.0713 setup_tns=-0.0713 ... setup_end=u_delay0.u_sram.u_macro/addr0[2]
+
+The path starts at afe_up, the synchronized rst_afe_n that masks each FIFO's rd_has2, and runs
+through the frame start into the SRAM address. afe_up's clock-to-output took 0.97 ns and three
+buffers another 1.88 ns before the four-input NAND of the FIFOs' rd_has2. R14, with the same
+structure, met func setup with +0.301 ns. The stage aimed its setup repair only 15 ps above the slack
+before the stage, so it ended at -0.032 ns. Its comparison passed, since no WNS went lower, and
+make check-clocks on the stage's extraction missed the clk_dsp port window:
+
+.. code-block:: text
+
+   FAIL clk_dsp port registers and pass-through flops within 3.0 to 3.5 ns: 148 outside, worst u_axis.slots[3][33]$_DFFE_PP_/CLK at 3.563
+
+The tree stage had padded clk_dsp to a mean of 3.348 ns against its target of 3.290 ns (R14:
+3.238 ns), because the last trim cell overshoots whenever the gap left by whole clkbuf_2 steps is
+smaller than its own delay. The clock ECO has no edit for port registers, so the stage could not
+move the window.
+
+Commit d88373b makes the ECO stage repair setup to at least ECO_SETUP_MARGIN, 0.15 ns by default,
+because in R15's round 1 the session read +0.059 ns after its repair where the extraction then read
+-0.087 ns.
+
+R16: commit d88373b, R15's route with the new ECO stage
+-------------------------------------------------------
+
+R16 is R15's build up to detailed routing, copied into a clean clone of commit d88373b, and then
+``make signoff THREADS=8 CLOCK_THREADS=6 SIGNOFF_FLAGS=--record``. Between 72f7148 and d88373b only
+flow/eco.tcl changed among the stage inputs, so make found every stamp up to routing equal and
+redid the ECO stage and everything after it (3,093 s). It is not one make signoff from a clean
+clone: a clean make signoff of d88373b would redo the stages up to routing, whose inputs are the
+same, at 8 threads.
+
+The ECO stage ran its two rounds as before, with nine clock edits in round 1 and one in round 2,
+and the setup repair now aimed at 0.15 ns. The comparison on the stage's own extraction:
+
+.. code-block:: text
+
+   Mode   Corner                   Setup WNS            Setup TNS             Hold WNS             Hold TNS  Verdict
+   func   ss_100C_1v60    -0.071 ->    0.074   -0.071 ->    0.000    0.214 ->    0.214    0.000 ->    0.000  ok
+   func   ff_n40C_1v95     5.092 ->    5.092    0.000 ->    0.000    0.046 ->    0.046    0.000 ->    0.000  ok
+   shift  ss_100C_1v60     6.043 ->    6.042    0.000 ->    0.000    0.342 ->    0.342    0.000 ->    0.000  ok
+   shift  ff_n40C_1v95    10.811 ->   10.811    0.000 ->    0.000    0.036 ->    0.037    0.000 ->    0.000  ok
+
+Its sign-off S17 gave **SIGNOFF PASS, 28 passed** (not applicable: lock, frozen, rebuilt, levels,
+faults, record).
+
+.. list-table:: S17 on R16 (ns; TNS 0 everywhere, setup includes recovery)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+   * - func ss_100C_1v60
+     - +0.074
+     - +0.214
+   * - func tt_025C_1v80
+     - +4.544
+     - +0.123
+   * - func ff_n40C_1v95
+     - +5.092
+     - +0.046
+   * - shift ss_100C_1v60
+     - +6.042
+     - +0.342
+   * - shift tt_025C_1v80
+     - +9.382
+     - +0.118
+   * - shift ff_n40C_1v95
+     - +10.811
+     - +0.037
+
+Clock-pin slew at typical is 137.5 ps, IR drop 0.33% (5.94 mV) at 110.7 mW, the worst slew
+0.911 ns at ANTENNA_39/DIODE, 105,890 cells placed and 49.39% utilization routed (46.40% at the
+floorplan). The four-state check, the reset domain check and the floorplan check (23 of 23)
+passed. The scan shift simulation failed at first, because the copy had left out the chain list
+that the tree stage writes (scan_chains.tsv); with R15's list copied in, it was run again on R16's
+final database. make check-clocks failed on the one item that R15's ECO stage had already missed:
+
+.. code-block:: text
+
+   FAIL clk_dsp port registers and pass-through flops within 3.0 to 3.5 ns: 148 outside, worst u_axis.slots[3][33]$_DFFE_PP_/CLK at 3.563
+
+.. list-table:: Insertion at ss_100C_1v60, R16 with S17's parasitics (ns)
+   :header-rows: 1
+
+   * - Set
+     - Earliest
+     - Latest
+     - Spread
+   * - clk_dsp port registers and pass-through flops
+     - 3.273
+     - 3.563
+     - 0.290
+   * - clk_dsp unscheduled flops with port registers
+     - 3.201
+     - 3.694
+     - 0.493
+   * - clk_afe port registers
+     - 3.191
+     - 3.292
+     - 0.101
+   * - pclk port registers
+     - 3.191
+     - 3.370
+     - 0.179
+
+Every SRAM group lies within 0.061 to 0.183 ns at ss and 0.034 to 0.082 ns at ff, the latest sink
+is at 3.834 ns, lane_products is at +0.259 ns against its plan of +0.20 at ss, and hold buffers
+take 0.19% of the cell area. The miss stands in signoff/pending. R16 is therefore not a release,
+and release 1.4 (R12) remains the last one.
+
+Open
+----
+
+- The clk_dsp port window (above). A port-window edit in the clock ECO, which moves a clock's root
+  padding by one cell on the routed database, would take the whole window 0.15 to 0.2 ns earlier.
+- afe_up sits on the frame-start path into the SRAM addresses, because each FIFO's rd_has2 is
+  masked with it. Gating the frame start once in frame_sequencer instead would take it off that
+  path. Until then setup at ss rests on the ECO stage's repair (+0.074 ns in R16, +0.301 ns in R14
+  without a repair).
+- The pad trim at the tree stage lands up to 0.06 ns past its target (R14 pclk, R15 clk_dsp).
+- DRT results depend on the thread count. R15 and R16 routed at 8 threads.
