@@ -7,9 +7,6 @@ namespace eval clock_eco {
     variable group_limit 0.3
     variable slack_floor 0.45
     variable slew_aim 0.2
-    variable window_low 3.0
-    variable window_high 3.5
-    variable window_margin 0.03
     variable edits {}
     variable gone {}
     variable kept_nets {}
@@ -407,96 +404,6 @@ namespace eval clock_eco {
         return 0
     }
 
-    # Registers that the window check judges: every flop reached from a data
-    # input or reaching a data output, as signoff/scripts/clock_skew.tcl finds
-    # them, which is wider than the first registers of timed port paths
-    proc window_registers {table} {
-        set ports {}
-        foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-            set name [get_full_name $port]
-            set skip 0
-            foreach pattern {rst_dsp_n rst_afe_n presetn scan_en test_mode scan_in* scan_out*} {
-                if {[string match $pattern $name]} { set skip 1 }
-            }
-            if {!$skip} { lappend ports $port }
-        }
-        set inputs [lsearch -all -inline [lmap port $ports {expr {[get_property $port direction] eq "input" ? $port : ""}}] ?*]
-        set outputs [lsearch -all -inline [lmap port $ports {expr {[get_property $port direction] eq "output" ? $port : ""}}] ?*]
-        set found {}
-        foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
-            set sink "[join [lrange [split [get_full_name $pin] /] 0 end-1] /]/CLK"
-            if {[dict exists $table $sink]} { dict set found $sink 1 }
-        }
-        return $found
-    }
-
-    # Take out one root pad of a clock whose port registers end past the
-    # insertion window. Every sink of the clock moves by the pad's delay, so the
-    # window is judged on the port registers alone, and the pad that brings
-    # them nearest the window's centre is kept.
-    proc fit_port_window {table} {
-        variable sink_clock
-        variable window_low
-        variable window_high
-        variable window_margin
-        set block [ord::get_db_block]
-        set registers [window_registers $table]
-        foreach clock {clk_dsp clk_afe pclk} {
-            set names {}
-            dict for {name ns} $table {
-                if {[dict get $sink_clock $name] ne $clock} continue
-                if {[dict exists $registers $name]} { lappend names $name }
-            }
-            puts [format "Clock ECO: %s port registers %d, %.3f to %.3f ns" $clock [llength $names] \
-                [tcl::mathfunc::min 1e6 {*}[lmap name $names {dict get $table $name}]] \
-                [tcl::mathfunc::max 0 {*}[lmap name $names {dict get $table $name}]]]
-            if {![llength $names]} continue
-            set before [lmap name $names {dict get $table $name}]
-            if {[tcl::mathfunc::max {*}$before] <= $window_high} continue
-            set best ""
-            set best_error 1e6
-            foreach pad [$block getInsts] {
-                if {![string match "${clock}_pad_*" [$pad getName]] || ![is_buffer $pad]} continue
-                set output [$pad findITerm X]
-                set upper [$output getNet]
-                set loads [lsearch -all -inline -not [$upper getITerms] $output]
-                if {[llength $loads] != 1 || [llength [$upper getBTerms]]} continue
-                set load [lindex $loads 0]
-                set feed [[input_of $pad] getNet]
-                connect $load $feed
-                estimate [list $feed]
-                variable dirty 1
-                set after [lmap name $names {ns_at $name slow $clock}]
-                set low [tcl::mathfunc::min {*}$after]
-                set high [tcl::mathfunc::max {*}$after]
-                connect $load $upper
-                estimate [list $feed $upper]
-                if {$low < $window_low + $window_margin || $high > $window_high - $window_margin} continue
-                set error [expr {abs(($low + $high) / 2.0 - ($window_low + $window_high) / 2.0)}]
-                if {$error < $best_error} {
-                    set best [list $pad $load $feed $upper $low $high]
-                    set best_error $error
-                }
-            }
-            clean
-            if {$best eq ""} {
-                puts [format "Clock ECO: %s port registers end at %.3f ns, and no root pad fits them inside the window" \
-                    $clock [tcl::mathfunc::max {*}$before]]
-                continue
-            }
-            lassign $best pad load feed upper low high
-            set name [$pad getName]
-            connect $load $feed
-            foreach iterm [$pad getITerms] { $iterm disconnect }
-            odb::dbInst_destroy $pad
-            odb::dbNet_destroy $upper
-            estimate [list $feed]
-            variable dirty 1
-            record [format "took out root pad %s of %s, %d port registers from %.3f..%.3f to %.3f..%.3f ns" $name $clock \
-                [llength $names] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] $low $high] $feed
-        }
-    }
-
     # Hang a leaf buffer elsewhere with all its registers
     proc rehang_leaf {net target low high} {
         set sinks {}
@@ -735,7 +642,6 @@ namespace eval clock_eco {
         set before [concat [judge slow $spread_limit $group_limit] [judge fast $spread_limit $group_limit]]
         puts "Clock ECO: [llength $before] misses before, [expr {[clock seconds] - $started}] s"
 
-
         # Bring each SRAM clock pin to its captures
         dict for {macro entry} $groups {
             lassign $entry pins captures
@@ -818,10 +724,6 @@ namespace eval clock_eco {
                 restore
             }
         }
-
-        # Fit the port registers of each clock inside the insertion window
-        fit_port_window [measure slow]
-        restore
 
         # Judge the result on the estimate
         set aims [concat [judge slow $spread_aim $group_aim] [judge fast $spread_aim $group_aim]]
