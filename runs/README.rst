@@ -748,6 +748,28 @@ count standard cells without taps and macros.
      - 105,890 placed, taps and diodes included
      - 49.39%
      - release_1_5.rst
+   * - R17
+     - bb3cd88 (root-pad edit in the clock ECO, first form) on R15's route
+     - ECO stage, round 1, stopped by hand (the edit measured the wrong set)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - release_1_5.rst
+   * - R18
+     - f9cb66b (root-pad edit on the window check's set) on R15's route
+     - ECO stage, stopped by its comparison (func ff setup 5.092 to 5.084 ns)
+     - +0.074 extracted
+     - 0.00
+     - +0.037 at ff
+     - 0
+     - 0
+     -
+     -
+     - release_1_5.rst
 
 From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
 use placement parasitics and rows G the global routes' estimates. C1 and C3 ran on earlier

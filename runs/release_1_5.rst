@@ -213,11 +213,40 @@ is at 3.834 ns, lane_products is at +0.259 ns against its plan of +0.20 at ss, a
 take 0.19% of the cell area. The miss stands in signoff/pending. R16 is therefore not a release,
 and release 1.4 (R12) remains the last one.
 
+R17 and R18: a root-pad edit in the clock ECO, stopped by the comparison
+-------------------------------------------------------------------------
+
+Both start again from R15's route, as R16 did. The clock ECO gained an edit that takes out one
+single-load pad at a clock's root when its port registers end past 3.5 ns, since every sink of the
+clock then moves by the pad's delay. R17 (commit bb3cd88) measured only the first registers of
+timed port paths, before the other edits, found them inside the window and made no such edit. It
+was stopped in its first round. R18 (commit f9cb66b) took the set that make check-clocks judges,
+after the other edits:
+
+.. code-block:: text
+
+   Clock ECO: clk_dsp port registers 262, 3.274 to 3.565 ns
+   Clock ECO: took out root pad clk_dsp_pad_330319 of clk_dsp, 262 port registers from 3.274..3.565 to 3.119..3.410 ns
+
+Both rounds routed to 0 violations, and func setup at ss came to +0.074 ns as in R16, but the
+comparison then stopped the stage:
+
+.. code-block:: text
+
+   func   ff_n40C_1v95     5.092 ->    5.084    0.000 ->    0.000    0.046 ->    0.046    0.000 ->    0.000  worse setup_wns
+   FAIL func ff_n40C_1v95 setup_wns 5.092 -> 5.084 ns at u_delay2.p0_rdata[4]$_DFF_P_/D
+
+The endpoint is an SRAM read capture, whose path starts at the macro's own clock pin, so a shift
+of the whole tree does not move it uniformly. Main's flow went back to R16's (commit 733e7e3). The
+edit needs that capture's correction in the same stage, or a comparison that allows for a uniform
+shift of one clock.
+
 Open
 ----
 
-- The clk_dsp port window (above). A port-window edit in the clock ECO, which moves a clock's root
-  padding by one cell on the routed database, would take the whole window 0.15 to 0.2 ns earlier.
+- The clk_dsp port window (above). The root-pad edit of R18 takes the whole window 0.155 ns
+  earlier, but it lowered func setup at ff by 8 ps on an SRAM read capture, which the stage's
+  comparison does not allow.
 - afe_up sits on the frame-start path into the SRAM addresses, because each FIFO's rd_has2 is
   masked with it. Gating the frame start once in frame_sequencer instead would take it off that
   path. Until then setup at ss rests on the ECO stage's repair (+0.074 ns in R16, +0.301 ns in R14

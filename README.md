@@ -69,6 +69,7 @@ scaled by 1.3 and 0.8, are estimates.
 | not released | 37fa01e | R14 | on its own database | SIGNOFF FAIL, 27 passed (13 bench runs); pclk window missed |
 | not released | 72f7148 | R15 | on its own database | func setup -0.032 ns after the ECO stage; clk_dsp window missed |
 | not released | d88373b | R16 (R15's route) | S17 | SIGNOFF PASS, 28 passed; clk_dsp window missed (signoff/pending) |
+| not released | f9cb66b | R18 (R15's route) | none | stopped by the ECO comparison (func ff setup 5.092 to 5.084 ns) after a root-pad edit fitted the clk_dsp window; the edit was taken out of main again |
 
 The first sign-off of R5, R6 and R7 (S7, S9 and S11) failed only on a pending row with nothing left
 under it. The table gives the sign-off that followed on the same database once that row was gone.
