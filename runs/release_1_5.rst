@@ -236,8 +236,8 @@ comparison then stopped the stage:
    func   ff_n40C_1v95     5.092 ->    5.084    0.000 ->    0.000    0.046 ->    0.046    0.000 ->    0.000  worse setup_wns
    FAIL func ff_n40C_1v95 setup_wns 5.092 -> 5.084 ns at u_delay2.p0_rdata[4]$_DFF_P_/D
 
-The endpoint is an SRAM read capture, whose path starts at the macro's own clock pin, so a shift
-of the whole tree does not move it uniformly. Main's flow went back to R16's (commit 733e7e3). The
+The endpoint is an SRAM read capture. Why a shift of the whole clk_dsp tree lowered its slack by
+8 ps was not found in this session. Main's flow went back to R16's (commit 733e7e3). The
 edit needs that capture's correction in the same stage, or a comparison that allows for a uniform
 shift of one clock.
 
