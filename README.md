@@ -50,7 +50,7 @@ scaled by 1.3 and 0.8, are estimates.
 | DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | clean |
 | Antennas | clean | clean | clean |
 | Clock-pin slew at typical | at most 150 ps | 140.0 ps, no pin over | 137.5 ps |
-| Slew and capacitance | Liberty and SDC limits | clean; worst slew 0.971 ns at place24867/A, off the framer bus; worst framer bus slew 0.504 ns (aim 0.8) | clean; worst slew 0.911 ns at ANTENNA_39/DIODE; worst framer bus slew 0.457 ns over 303 load pins (own script, traced as the repeater step traces the bus) |
+| Slew and capacitance | Liberty and SDC limits | clean; worst slew 0.971 ns at place24867/A, off the framer bus; worst framer bus slew 0.504 ns (aim 0.8) | clean; worst slew 0.911 ns at ANTENNA_39/DIODE; worst framer bus slew 0.500 ns over 1,206 load pins, none above 0.6 ns (own script on S17's slow parasitics, walking through buffers and hold delay cells; a walk through buffers alone stops at the hold delay cells and saw only 303 pins) |
 
 ## Release history
 
