@@ -55,16 +55,11 @@ source $::env(BODKIN_ROOT)/flow/sram_clocks.tcl
 
 # Pad each root with delay cells beside its port, up to a planned mean
 # insertion at the slow corner with placement parasitics. A coarse cell closes
-# most of the gap, clock buffers follow while a whole one fits, and a last
-# buffer is sized to land nearest the target. With whole clkbuf_2 steps of
-# 0.15 ns the mean came to rest up to 0.1 ns short, which was too coarse for
-# a 3.0 to 3.5 ns window that the port registers fill to 0.3 ns or more.
-# Each target puts its window's centre near 3.25 ns after extraction. The
-# window's place against the mean here comes from trials C19 and C20 at
-# global route and from release run R8's shift from global route to
-# extraction: clk_dsp -0.19 to +0.10 ns, clk_afe -0.26 to -0.01, pclk +0.14
-# to +0.35 (see the specification's latency budget).
-set targets {clk_dsp 3.29 clk_afe 3.39 pclk 3.01}
+# most of the gap and clock buffers follow while a whole one fits. Each target
+# puts its window of port registers near 3.25 ns after extraction, from the
+# window's place against the mean here in runs R14 and R16 (see the
+# specification's latency budget).
+set targets {clk_dsp 3.18 clk_afe 3.39 pclk 2.93}
 set coarse sky130_fd_sc_hd__clkdlybuf4s50_2
 set fine sky130_fd_sc_hd__clkbuf_2
 set fine_step 0.15
@@ -80,38 +75,59 @@ proc add_pad {bterm cell name x y} {
     return [[lindex [[$bterm getNet] getITerms] 0] getInst]
 }
 
-# Size a pad to each trim cell in turn and keep the one nearest the target,
-# or take it out again when none comes nearer than the mean without it
-proc trim_pad {clock pad target mean sizes} {
-    set best ""
-    set best_error [expr {$target - $mean}]
+# Finish each root with a trim buffer of the size that lands nearest the
+# target, or with none when that comes nearer. The last whole pad is sized
+# with it, because one more buffer adds 0.15 ns or more, while sizing the last
+# pad moves the mean in steps of 0.01 to 0.05 ns.
+proc size_pad {pad size} {
+    replace_cell [$pad getName] $size
+    foreach net [get_nets -of_objects [get_cells [$pad getName]]] { est::estimate_parasitic_net $net }
+}
+
+proc remove_pad {pad} {
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $pad} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+}
+
+proc trim_root {clock bterm last name x y target sizes} {
+    set last_sizes [expr {$last eq "" ? [list ""] : $sizes}]
+    set best [list "" [expr {$last eq "" ? "" : [[$last getMaster] getName]}]]
+    set best_error [expr {$target - [clock_report::mean_latency $clock slow]}]
     set tried {}
-    foreach size $sizes {
-        replace_cell [$pad getName] $size
-        foreach net [get_nets -of_objects [get_cells [$pad getName]]] { est::estimate_parasitic_net $net }
-        set error [expr {$target - [clock_report::mean_latency $clock slow]}]
-        lappend tried [format "%s %+.3f" [string map {sky130_fd_sc_hd__ {}} $size] $error]
-        if {abs($error) < abs($best_error)} {
-            set best $size
-            set best_error $error
+    set pad ""
+    foreach trim [concat [list ""] $sizes] {
+        if {$trim ne "" && $pad eq ""} {
+            set pad [add_pad $bterm $trim $name $x $y]
+        }
+        foreach last_size $last_sizes {
+            if {$last_size ne ""} { size_pad $last $last_size }
+            if {$trim ne ""} { size_pad $pad $trim }
+            set error [expr {$target - [clock_report::mean_latency $clock slow]}]
+            lappend tried [format "%s/%s %+.3f" [string map {sky130_fd_sc_hd__ {}} $last_size] \
+                [expr {$trim eq "" ? "none" : [string map {sky130_fd_sc_hd__ {}} $trim]}] $error]
+            if {abs($error) < abs($best_error)} {
+                set best [list $trim $last_size]
+                set best_error $error
+            }
         }
     }
-    puts "Clock: $clock trim pad against the target, [join $tried {, }] ns"
-    if {$best eq ""} {
-        set input [[$pad findITerm A] getNet]
-        set output [[$pad findITerm X] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm getInst] eq $pad} continue
-            $iterm disconnect
-            $iterm connect $input
-        }
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $output
-        estimate_parasitics -placement
+    puts "Clock: $clock trim against the target (last pad/trim pad), [join $tried {, }] ns"
+
+    lassign $best trim last_size
+    if {$last_size ne ""} { size_pad $last $last_size }
+    if {$trim eq ""} {
+        remove_pad $pad
         return ""
     }
-    replace_cell [$pad getName] $best
-    foreach net [get_nets -of_objects [get_cells [$pad getName]]] { est::estimate_parasitic_net $net }
+    size_pad $pad $trim
     return $pad
 }
 
@@ -141,9 +157,10 @@ foreach clock {clk_dsp clk_afe pclk} {
         puts [format "Clock: %s after %s, mean %.3f ns" $clock $cell $mean]
     }
 
-    # Trim the rest with one sized buffer
-    set pad [add_pad $bterm $fine "${clock}_pad_[llength $pads]" $pin_x $pin_y]
-    set pad [trim_pad $clock $pad $target $mean $trim_sizes]
+    # Trim the rest with one sized buffer and the size of the last pad
+    set last [lindex $pads end]
+    if {[llength $pads] < 2 || [[$last getMaster] getName] ne $fine} { set last "" }
+    set pad [trim_root $clock $bterm $last "${clock}_pad_[llength $pads]" $pin_x $pin_y $target $trim_sizes]
     if {$pad ne ""} { lappend pads $pad }
     set mean [clock_report::mean_latency $clock slow]
     puts [format "Clock: %s padded with %d cells, mean %.3f ns against %.3f" $clock [expr {[llength $pads] - 1}] $mean $target]
