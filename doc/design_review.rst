@@ -46,8 +46,9 @@ none) and the test or run that covers it. Bench runs are named as in tb/README.r
        is still performed after release.
      - Serious
      - Every flop is cleared at once only by its own domain's reset, and another domain's reset
-       arrives as a synchronized level. The handshakes are four-phase and held data has no reset,
-       so a reset only lowers a request or an acknowledge and nothing is replayed. Minimum reset
+       arrives as a synchronized level. The handshakes are four-phase, held data has no reset, and
+       presetn leaves the handshakes' own flops alone, so an open handshake always completes and
+       nothing is replayed. Minimum reset
        lengths cover three cycles of the slowest clock that each reset clears.
      - Bench run resets, and the reset domain check in tests/reset_domains
    * - R5

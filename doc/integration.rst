@@ -46,7 +46,7 @@ Clocks
 In functional operation the three clocks are asynchronous to each other, and every crossing is
 made inside the block. clk_afe may have any phase, but it must be frequency-locked to the symbol
 rate, because the core takes exactly two samples per frame and has no spare rate. Its phase may
-wander while it runs, by less than 280 ns peak to peak at TAPS = 10. An offset of a few parts per
+wander while it runs, by less than 53.3 ns peak to peak at TAPS = 10. An offset of a few parts per
 million fills or empties the sample FIFOs within milliseconds (specification, section Sample
 crossing and FIFOs). The constraints assume a 50% duty cycle and a hold uncertainty
 of 0.05 ns on every clock. TAPS is frozen at 10.

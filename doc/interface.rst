@@ -298,8 +298,8 @@ effect, because that reset sets every delay to 0.
 
 STATUS and the DELAY read fields are a snapshot that is at most twelve pclk and ten clk_dsp cycles
 old when the read's setup phase ends (specification, Control and status crossings). After presetn
-or rst_dsp_n they read 0 until the first snapshot arrives, within six pclk cycles after presetn ends
-and within 17 after rst_dsp_n ends.
+or rst_dsp_n they read 0 until the first snapshot arrives, within eight pclk and nine clk_dsp
+cycles after presetn ends and within 17 pclk cycles after rst_dsp_n ends.
 
 Where requests meet
 -------------------
@@ -340,10 +340,11 @@ Where requests meet
    * - APB write to CTRL or DELAY while a transfer is open
      - The new values follow in the next transfer. The last written values always arrive
    * - presetn, rst_dsp_n or rst_afe_n during a transfer between clocks
-     - A reset only lowers a request or an acknowledge, so neither end takes data that was not
-       sent, and nothing is replayed. A control bundle or coefficient access that clk_dsp has taken
-       completes there, so a coefficient write that presetn cuts off may or may not take effect.
-       After rst_dsp_n or presetn the current control values are sent again
+     - Neither end takes data that was not sent, and nothing is replayed. A control bundle or
+       coefficient access that clk_dsp has taken completes there, so a coefficient write that presetn
+       cuts off may or may not take effect. Its answer is dropped, and an access that starts after
+       presetn waits for it and is then served on its own word. After rst_dsp_n or presetn the
+       current control values are sent again
 
 Resets
 ------

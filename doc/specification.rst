@@ -353,15 +353,26 @@ a toggle that is synchronized into clk_dsp.
 
 clk_afe must be frequency-locked to ``150 MHz / F``, because the core consumes exactly two samples
 per frame and has no spare rate. A few parts per million of offset fill or empty the FIFO within
-milliseconds. Its phase against clk_dsp may wander by less than 5F/2 - 4 clk_dsp cycles peak to
-peak while clk_afe runs, 280 ns at F = 10. A frame waits for its pair, so frames follow a phase
+milliseconds. Its phase against clk_dsp may wander by less than F/2 - 1 clk_dsp cycles peak to
+peak while clk_afe runs, 53.3 ns at F = 10. A frame waits for its pair, so frames follow a phase
 that moves later, but they start at most once every F cycles, so a phase that moves earlier leaves
 samples in the FIFO. A frame that has waited, as the first one does, starts at most four clk_dsp
 cycles after the clk_afe edge that writes the second sample of its pair (three synchronizer stages
 and the start cycle). Its pair has then been in the FIFO for one clk_afe period and those four
 cycles, and the write side counts the removal two clk_afe periods late. Of the eight clk_afe
 periods of samples that the FIFO holds, five clk_afe periods less four clk_dsp cycles
-(333.3 - 53.3 ns at F = 10) therefore remain before a pair is dropped.
+(333.3 - 53.3 ns at F = 10) therefore remain before a pair is dropped. Less remains after enable
+has been cleared and set again while clk_afe runs. The pairs kept while enable was clear are then
+taken in back-to-back frames from the first cycle in which the core is ready, and the second sample
+of the first new pair is written more than four clk_afe periods after that cycle. With all four
+pairs kept, every new pair is therefore taken less than five clk_afe periods and one clk_dsp cycle
+after its first sample was written, and only one clk_afe period less one clk_dsp cycle
+(66.7 - 13.3 ns at F = 10) remains, which gives the limit above. The FIFO keeps all four only when
+the phase has moved earlier since the last frame that waited, and at most three otherwise. This
+lasts until a frame waits again, so pulse rst_afe_n, or stop clk_afe with enable set until the
+core has taken every pair, to regain the wider margin. After a set that found all four pairs kept,
+a later clear of enable can also drop the last pair that arrives before the FIFOs stop accepting,
+and set ``fifo_overflow``, when the phase has moved earlier in between.
 
 Stream output
 -------------
@@ -386,9 +397,14 @@ snapshot through a second four-phase handshake that repeats continuously. Coeffi
 a third, with the response on its acknowledge. Requests, acknowledges and single bits cross through
 ``sync_2ff``.
 
-Each sender loads its data one cycle before it raises the request, and held data has no reset. A
-reset therefore only ever lowers a request or an acknowledge, which the other end takes as a normal
-step of the handshake, and neither end takes data that was not sent or was cleared while in flight.
+Each sender loads its data one cycle before it raises the request, and held data has no reset.
+The coefficient request's address and data are loaded from the APB transfer when the last
+handshake has returned to idle. presetn does not touch the requests, the acknowledges or their
+synchronizers, so a handshake that is open when presetn falls completes all four phases, and the
+answer of a coefficient access that presetn ended is dropped in pclk. A request that follows the
+release waits until that handshake is idle. rst_dsp_n clears the clk_dsp end at once and the pclk
+end through its synchronized level, so both ends are idle again before it ends. Neither end
+therefore takes data that was not sent, or an answer that belongs to another access.
 
 With the synchronizers' two stages, and one more cycle at each when its first stage goes
 metastable, a bundle arrives in clk_dsp at most one pclk and four clk_dsp cycles after the end of
@@ -431,7 +447,7 @@ reset clears at once, and requires that there is none.
        pclk edges later (released four edges after rst_dsp_n)
      - 3 clk_afe periods (200 ns at F = 10)
    * - presetn
-     - apb_regs in pclk
+     - apb_regs in pclk, except the handshakes' requests, acknowledges and synchronizers
      - 3 pclk periods (120 ns)
 
 rst_afe_n alone
@@ -450,11 +466,13 @@ rst_dsp_n alone
    samples, so the first frame starts with exactly two samples in every FIFO.
 
 presetn alone
-   The control registers return to their reset values. The clk_dsp side of the handshakes is not
-   reset. A control bundle or a coefficient access that it has already taken completes there, so a
-   coefficient write that presetn cuts off may or may not take effect. The clk_dsp domain keeps
-   running with its last settings until the transfer that follows the release, which carries the
-   reset values (with ``enable`` at 0, so the FIFOs stop accepting and frames stop).
+   The control registers return to their reset values. A control bundle or a coefficient access
+   that the clk_dsp side has already taken completes there, so a coefficient write that presetn
+   cuts off may or may not take effect. The answer of the cut access is dropped. An access that
+   starts after the release waits until the cut one has completed in clk_dsp, and is then served on
+   its own word. The clk_dsp domain keeps running with its last settings until the transfer that
+   follows the release, which carries the reset values (with ``enable`` at 0, so the FIFOs stop
+   accepting and frames stop).
 
 The core is ready when the clearing sweep has ended, a control bundle has arrived since the last
 rst_dsp_n, and ``enable`` is set.
@@ -673,11 +691,13 @@ the whole tree came out 0.12 ns later after extraction. Early leaves are delayed
 tenth of the registers, the roots of all three clocks are padded up to the planned mean with delay
 cells beside the port, and the scheduled groups get their buffers on their leaf nets.
 
-Each root is padded to a planned mean insertion at the tree stage, from a coarse delay cell,
-clkbuf_2 cells while a whole one fits, and one last buffer sized between clkbuf_1 and clkbuf_16 to
-land nearest the target. The targets put the centre of each clock's window of port registers near
-3.25 ns after extraction. They assume the place of that window against the mean at the tree stage that trials C19 and C20
-showed at global route, moved by the shift from global route to extraction of release run R8:
+Each root is padded to a planned mean insertion at the tree stage, from a coarse delay cell and
+clkbuf_2 cells while a whole one fits. One more buffer, sized between clkbuf_1 and clkbuf_16 or
+left out, is chosen together with the size of the last clkbuf_2 to land nearest the target, since
+one more buffer moves the mean by 0.15 ns or more and a size of the last one by 0.01 to 0.05 ns.
+The targets put the centre of each clock's window of port registers near 3.25 ns after
+extraction. They assume the place of that window against the mean at the tree stage that runs R14
+and R16 showed after the ECO stage's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -688,24 +708,20 @@ showed at global route, moved by the shift from global route to extraction of re
      - Window aimed at
      - Margin inside 3.0 to 3.5 ns
    * - clk_dsp
-     - 3.29 ns
-     - -0.19 to +0.10 ns
-     - 3.10 to 3.39 ns
-     - 0.10 and 0.11 ns
+     - 3.18 ns
+     - -0.10 to +0.25 ns
+     - 3.08 to 3.43 ns
+     - 0.08 and 0.07 ns
    * - clk_afe
      - 3.39 ns
-     - -0.26 to -0.01 ns
-     - 3.13 to 3.38 ns
-     - 0.13 and 0.12 ns
+     - -0.17 to -0.05 ns
+     - 3.22 to 3.34 ns
+     - 0.22 and 0.16 ns
    * - pclk
-     - 3.01 ns
-     - +0.14 to +0.35 ns
-     - 3.15 to 3.36 ns
-     - 0.15 and 0.14 ns
-
-Release run R12 came out at 3.170 to 3.461 ns on clk_dsp, 3.209 to 3.372 ns on clk_afe and 3.187
-to 3.358 ns on pclk with sign-off S16's parasitics. The clk_dsp window's late end lies 0.039 ns
-inside the limit, against the 0.11 ns that the table aims at (3.39 ns).
+     - 2.93 ns
+     - +0.24 to +0.50 ns
+     - 3.17 to 3.43 ns
+     - 0.17 and 0.07 ns
 
 Clock ECO after routing
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -81,6 +81,7 @@ module apb_regs #(
     logic [5:0]      request_word;
     logic            request_write;
     logic [31:0]     request_wdata;
+    logic            coef_armed;
     logic            coef_request;
     logic            coef_answer_pclk;
     logic            coef_launch;
@@ -237,9 +238,11 @@ module apb_regs #(
 
     // Hold the coefficient request fields
     // Data held for another clock has no reset, so that no reset changes it
-    // while the other side may take it.
+    // while the other side may take it. The fields are loaded at the launch,
+    // when the last request has returned to idle, and the APB still holds
+    // the transfer's address and data.
     always_ff @(posedge pclk) begin
-        if (start && is_coef) begin
+        if (coef_launch) begin
             request_engine <= paddr[8];
             request_word <= paddr[7:2];
             request_write <= pwrite;
@@ -290,27 +293,33 @@ module apb_regs #(
     end
 
     // Launch the control bundle when the last handshake has returned to idle
-    // Each handshake is a four-phase request and acknowledge. A reset only ever
-    // lowers a request or an acknowledge, which the other end takes as a
-    // normal step. Every sender loads its data one cycle before it raises the
-    // request, so a reset at the loading edge cannot raise a request over data
-    // that it has half cleared.
+    // Each handshake is a four-phase request and acknowledge. presetn leaves
+    // the requests, the acknowledges and their synchronizers alone, so an open
+    // handshake always completes its four phases. rst_dsp_n clears the clk_dsp
+    // end at once and the pclk end through dsp_up_p. Every sender loads its
+    // data one cycle before it raises the request, and presetn clears the
+    // armed flop, so a reset at the loading edge never raises a request over
+    // data that it has half loaded.
     assign bundle_launch = send_pending && dsp_up_p && !bundle_armed && !bundle_request && !bundle_ack_pclk;
 
     always_ff @(posedge pclk or negedge prst_n) begin
         if (!prst_n) begin
             bundle_armed <= 1'b0;
-            bundle_request <= 1'b0;
         end else if (!dsp_up_p) begin
             bundle_armed <= 1'b0;
-            bundle_request <= 1'b0;
         end else begin
             bundle_armed <= bundle_launch;
-            if (bundle_armed) begin
-                bundle_request <= 1'b1;
-            end else if (bundle_ack_pclk) begin
-                bundle_request <= 1'b0;
-            end
+        end
+    end
+
+    // presetn leaves a raised request up until its acknowledge
+    always_ff @(posedge pclk) begin
+        if (!dsp_up_p) begin
+            bundle_request <= 1'b0;
+        end else if (bundle_armed) begin
+            bundle_request <= 1'b1;
+        end else if (bundle_ack_pclk) begin
+            bundle_request <= 1'b0;
         end
     end
 
@@ -325,18 +334,28 @@ module apb_regs #(
 
     sync_2ff u_bundle_ack_sync (
         .clk  (pclk),
-        .rst_n(prst_n),
+        .rst_n(1'b1),
         .d    (bundle_ack),
         .q    (bundle_ack_pclk)
     );
 
     // Raise the coefficient request and lower it once answered
+    // A request that presetn finds raised completes its handshake, and its
+    // answer is dropped because no transfer waits for it.
     always_ff @(posedge pclk or negedge prst_n) begin
         if (!prst_n) begin
-            coef_request <= 1'b0;
+            coef_armed <= 1'b0;
         end else if (!dsp_up_p) begin
+            coef_armed <= 1'b0;
+        end else begin
+            coef_armed <= coef_launch;
+        end
+    end
+
+    always_ff @(posedge pclk) begin
+        if (!dsp_up_p) begin
             coef_request <= 1'b0;
-        end else if (coef_launch) begin
+        end else if (coef_armed) begin
             coef_request <= 1'b1;
         end else if (coef_answer_pclk) begin
             coef_request <= 1'b0;
@@ -345,28 +364,33 @@ module apb_regs #(
 
     sync_2ff u_coef_answer_sync (
         .clk  (pclk),
-        .rst_n(prst_n),
+        .rst_n(1'b1),
         .d    (coef_answer),
         .q    (coef_answer_pclk)
     );
 
     // Take each status snapshot
+    // The acknowledge has no reset, so that presetn never lowers it before
+    // the request falls. rst_dsp_n lowers the request, and the acknowledge
+    // follows it.
     sync_2ff u_snapshot_sync (
         .clk  (pclk),
-        .rst_n(prst_n),
+        .rst_n(1'b1),
         .d    (snapshot_request),
         .q    (snapshot_request_pclk)
     );
 
+    always_ff @(posedge pclk) begin
+        snapshot_ack <= snapshot_request_pclk;
+    end
+
     always_ff @(posedge pclk or negedge prst_n) begin
         if (!prst_n) begin
-            snapshot_ack <= 1'b0;
             status_ready <= 1'b0;
             status_flags <= '0;
             status_delay <= '0;
             status_offset <= '0;
         end else begin
-            snapshot_ack <= snapshot_request_pclk;
             if (!dsp_up_p) begin
                 status_ready <= 1'b0;
                 status_flags <= '0;
