@@ -1261,6 +1261,132 @@ module bodkin_xpic_tb;
       apb_check(ADDR_COEF_H + 12'(4 * w), pattern[w], "word after the reads that raced a frame start");
   endtask
 
+  // presetn cuts a coefficient access while frames run. The clk_dsp side completes an access that it has
+  // taken, and that answer must not end the access issued in the first pclk cycle after the release.
+  // Adaptation and tracking are off, so a word changes only when an access writes it. Each cut access starts
+  // k pclk cycles after a read of the same word has ended, for every k up to one sweep of 4F clk_dsp cycles.
+  // Over k the word's next visit falls at every point of the sweep after the request arrives, whatever the
+  // latency of the crossings, so the cut access completes from while presetn is asserted to well after it.
+  task automatic apb_reset_cuts_access();
+    logic [11:0] cut_address;
+    logic [11:0] next_address;
+    logic [31:0] run_ctrl;
+    logic [31:0] cut_word;
+    logic [31:0] next_word;
+    logic [31:0] cut_value;
+    logic [31:0] next_value;
+    logic [31:0] cut_data;
+    logic [31:0] data;
+    bit cut_slverr;
+    bit cut_aborted;
+    bit slverr;
+    bit aborted;
+    bit cut_write;
+    bit next_write;
+    string cut_kind;
+    string next_kind;
+    string outcome;
+    int spacing;
+    int sweep_cycles;
+    int trials;
+    int cuts;
+    real asserted_at;
+    cut_address = ADDR_COEF_H + 12'(4 * 4);
+    next_address = ADDR_COEF_V + 12'(4 * 22);
+    run_ctrl = case_ctrl & ~32'h0000_000E;
+    cut_word = 32'hFAB8_0B1F;
+    next_word = 32'h1638_0099;
+    sweep_cycles = int'($ceil(real'(4 * TAPS) * dsp_period / PCLK_PERIOD));
+    trials = 2 * sweep_cycles;
+    cuts = 0;
+
+    // Preload both words with no frames, then run frames back to back
+    apb_write(ADDR_CTRL, run_ctrl);
+    apb_write(cut_address, cut_word);
+    apb_write(next_address, next_word);
+    apb_check(cut_address, cut_word, "word preloaded before the presetn cuts");
+    apb_check(next_address, next_word, "word preloaded before the presetn cuts");
+    afe_stop_at = -1;
+    resume_stream();
+
+    // Sweep k with a read after the release, then with a write, and alternate the cut access between them
+    for (int trial = 0; trial < trials; trial++) begin
+      spacing = trial % sweep_cycles;
+      next_write = trial >= sweep_cycles;
+      cut_write = (trial + trial / sweep_cycles) % 2 == 1;
+      cut_kind = cut_write ? "write" : "read";
+      next_kind = next_write ? "write" : "read";
+      cut_value = random32();
+      next_value = trial == sweep_cycles ? 32'hE9CD_E7C3 : random32();
+      poll_status(STATUS_READY, 1'b1, 200, "frames before a presetn cut");
+      dsp_cycles(4 * TAPS);
+
+      // Mark a visit of the word, then open the cut access and assert presetn while it waits
+      apb_check(cut_address, cut_word, "read before a presetn cut");
+      pclk_cycles(spacing);
+      @(posedge pclk);
+      #2.0;
+      asserted_at = -1.0;
+      fork
+        apb_transfer(cut_write, cut_address, cut_value, cut_data, cut_slverr, cut_aborted, 1'b1);
+        begin
+          repeat (4) @(posedge pclk);
+          #(random_real(15.0, 30.0));
+          presetn = 1'b0;
+          asserted_at = $realtime;
+        end
+      join
+      #(asserted_at + apb_reset_min - $realtime);
+      clear_of_pclk_edge();
+      presetn = 1'b1;
+
+      // Access in the first pclk cycle after the release
+      apb_transfer(next_write, next_address, next_value, data, slverr, aborted, 1'b1);
+      outcome = cut_aborted ? "cut" : "already complete";
+      $display("INFO presetn in a %s of 0x%03x started %0d pclk cycles after a read of it: %s, then a %s in %0d wait cycles",
+               cut_kind, cut_address, spacing, outcome, next_kind, apb_last_waits);
+      if (aborted || slverr)
+        report_error($sformatf("%s of 0x%03x right after presetn cut a %s of 0x%03x ended with PSLVERR %0b",
+                               next_kind, next_address, cut_kind, cut_address, slverr));
+      else if (!next_write && data !== next_word)
+        report_error($sformatf("read of 0x%03x right after presetn cut a %s of 0x%03x gave 0x%08x, expected 0x%08x",
+                               next_address, cut_kind, cut_address, data, next_word));
+
+      // Restart frames, then check what each word holds
+      apb_write(ADDR_CTRL, run_ctrl);
+      if (next_write) begin
+        apb_check(next_address, next_value, "write right after presetn cut a coefficient access");
+        next_word = next_value;
+      end
+      if (cut_aborted)
+        cuts++;
+      else if (cut_slverr)
+        report_error($sformatf("access to 0x%03x completed before presetn with PSLVERR", cut_address));
+      else if (!cut_write && cut_data !== cut_word)
+        report_error($sformatf("read of 0x%03x completed before presetn gave 0x%08x, expected 0x%08x",
+                               cut_address, cut_data, cut_word));
+
+      // A cut write may or may not take effect, and the word is restored after it
+      if (cut_write) begin
+        apb_read(cut_address, data);
+        if (data !== cut_value && (data !== cut_word || !cut_aborted))
+          report_error($sformatf("write of 0x%08x to 0x%03x (%s) left 0x%08x",
+                                 cut_value, cut_address, outcome, data));
+        apb_write(cut_address, cut_word);
+      end
+    end
+
+    // Both words with no frames
+    afe_stop_at = next_even_stop();
+    wait_afe_stopped("stop after the presetn cuts");
+    dsp_cycles(4 * TAPS);
+    apb_check(cut_address, cut_word, "word of the accesses cut by presetn");
+    apb_check(next_address, next_word, "word accessed right after presetn");
+    $display("INFO presetn cut %0d of %0d coefficient accesses", cuts, trials);
+    if (2 * cuts < trials)
+      report_error($sformatf("presetn cut only %0d of %0d coefficient accesses", cuts, trials));
+  endtask
+
   task automatic run_apbcoef();
     logic [31:0] data;
     int word_h;
@@ -1323,6 +1449,7 @@ module bodkin_xpic_tb;
     dsp_cycles(4 * TAPS);
     apb_check(ADDR_COEF_H + 12'(4 * word_h), value_h, "coefficient read with no frames");
     race_first_frame();
+    apb_reset_cuts_access();
     apb_read(ADDR_STATUS, data);
     if (data[STATUS_READY] !== 1'b1)
       report_error("the core is not ready at the end");
