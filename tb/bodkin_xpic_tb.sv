@@ -1767,15 +1767,30 @@ module bodkin_xpic_tb;
     logic [31:0] delays_before [0:3];
     logic [31:0] data;
     logic [31:0] status;
-    longint asserted_cycle;
     int outputs_at_assert;
+    int outputs_seen;
+    int edge_count;
+    int released_edges;
+    int last_output_edge;
+    int late_output_edge;
+    int last_start_edge;
+    int last_delivery_edge;
     for (int i = 0; i < 4; i++)
       apb_read(ADDR_DELAY + 12'(4 * i), delays_before[i]);
     dsp_cycles(random_range(0, 2 * TAPS));
     rst_afe_n = 1'b0;
-    asserted_cycle = dsp_cycle;
     outputs_at_assert = outputs_case;
     $display("INFO rst_afe_n asserted at %0.3f ns, output %0d", $realtime - start_time, outputs_case);
+
+    // A frame can still take its pair from the FIFOs at the first or second clk_dsp edge after the assertion,
+    // before the read side is cleared. Its pair enters the buffer at the edge that ends cycle F + 9 and, with
+    // tready held high in this run, is taken at the next edge. The next output may only come from a frame that
+    // starts after the read side is released, four edges after rst_afe_n rises, so the window runs to F + 14
+    // edges after the release.
+    last_start_edge = 2;
+    last_delivery_edge = last_start_edge + TAPS + 10;
+    last_output_edge = 0;
+    late_output_edge = 0;
 
     // Outputs of the frames in flight must still match
     fork
@@ -1787,10 +1802,34 @@ module bodkin_xpic_tb;
         dsp_cycles(TAPS + 14);
         compare_on = 1'b0;
       end
+
+      // Note the edge at which each output is taken
+      begin
+        outputs_seen = outputs_case;
+        edge_count = 0;
+        released_edges = 0;
+        while (released_edges < TAPS + 14) begin
+          @(posedge clk_dsp);
+          edge_count++;
+          if (rst_afe_n)
+            released_edges++;
+          if (outputs_case != outputs_seen) begin
+            outputs_seen = outputs_case;
+            last_output_edge = edge_count;
+            if (edge_count > last_delivery_edge && late_output_edge == 0)
+              late_output_edge = edge_count;
+          end
+        end
+      end
     join
-    if (outputs_case > outputs_at_assert + 2)
-      report_error($sformatf("%0d outputs after rst_afe_n, at most two frames were in flight",
+    $display("INFO %0d outputs after rst_afe_n, the last at clk_dsp edge %0d of at most %0d, watched for %0d edges",
+             outputs_case - outputs_at_assert, last_output_edge, last_delivery_edge, edge_count);
+    if (outputs_case > outputs_at_assert + 3)
+      report_error($sformatf("%0d outputs after rst_afe_n, at most three frames can be in flight",
                              outputs_case - outputs_at_assert));
+    if (late_output_edge != 0)
+      report_error($sformatf("output taken at clk_dsp edge %0d after rst_afe_n, after edge %0d of a frame started at edge %0d",
+                             late_output_edge, last_delivery_edge, last_start_edge));
     for (int i = 0; i < 4; i++) begin
       apb_read(ADDR_DELAY + 12'(4 * i), data);
       if (data !== delays_before[i])
