@@ -298,8 +298,10 @@ effect, because that reset sets every delay to 0.
 
 STATUS and the DELAY read fields are a snapshot that is at most twelve pclk and ten clk_dsp cycles
 old when the read's setup phase ends (specification, Control and status crossings). After presetn
-or rst_dsp_n they read 0 until the first snapshot arrives, within eight pclk and nine clk_dsp
-cycles after presetn ends and within 17 pclk cycles after rst_dsp_n ends.
+or rst_dsp_n they read 0 until the first snapshot arrives, within ten pclk and nine clk_dsp
+cycles after presetn ends and within 17 pclk cycles after rst_dsp_n ends. The snapshot handshake
+runs on through presetn, so the first one taken after the reset synchronizer has released can be
+up to one repeat away.
 
 Where requests meet
 -------------------
