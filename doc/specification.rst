@@ -404,7 +404,11 @@ synchronizers, so a handshake that is open when presetn falls completes all four
 answer of a coefficient access that presetn ended is dropped in pclk. A request that follows the
 release waits until that handshake is idle. rst_dsp_n clears the clk_dsp end at once and the pclk
 end through its synchronized level, so both ends are idle again before it ends. Neither end
-therefore takes data that was not sent, or an answer that belongs to another access.
+therefore takes data that was not sent, or an answer that belongs to another access. When presetn
+falls at the edge at which an armed flop raises its request, the request may or may not rise,
+because the armed flop is cleared at once and the request has no reset. Either outcome is a valid
+handshake, since its data was loaded one edge earlier, and the pclk logic that reads the request
+is held in reset until it has settled.
 
 With the synchronizers' two stages, and one more cycle at each when its first stage goes
 metastable, a bundle arrives in clk_dsp at most one pclk and four clk_dsp cycles after the end of
