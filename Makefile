@@ -129,8 +129,12 @@ check-sources:
 check-resets:
 	BUILD=build/reset_domains tests/reset_domains/run.sh
 
-test: check-sources check-resets ci-flow
-.PHONY: check-sources check-resets test
+# Verdicts of the ECO stage's timing comparison on its fault cases
+check-eco:
+	tests/cases/eco/run.sh
+
+test: check-sources check-resets check-eco ci-flow
+.PHONY: check-sources check-resets check-eco test
 
 # Back end: scan chains and clock tree, routing, fill and GDS
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/backend.mk \

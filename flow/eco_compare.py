@@ -9,6 +9,12 @@ MODES = ("func", "shift")
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 
+# A WNS may go lower while it stays at or above its floor. The clock ECO moves
+# clock arrivals on purpose, and on release run R19 it took 50 ps from func
+# setup at ff (4.987 ns) on an SRAM read capture. The setup floor is the clock
+# ECO's own floor for every edit, and the hold floor twice the hold uncertainty.
+FLOORS = {"setup_wns": 0.45, "hold_wns": 0.10}
+
 
 def read_figures(path, mode, corner):
     if not path.is_file():
@@ -74,7 +80,8 @@ def main():
         # Judge the change itself at 1 ps. Rounding each side first flagged a
         # 0.2 ps change that crossed a rounding boundary (release run R11).
         lower = [name for name in ("setup_wns", "hold_wns")
-                 if picoseconds(after[name] - before[name]) <= -1]
+                 if picoseconds(after[name] - before[name]) <= -1
+                 and after[name] < FLOORS[name]]
         verdict = "worse " + ",".join(lower) if lower else "ok"
         print("%-6s %-13s %s %s %s %s  %s" % (mode, corner, *cells, verdict))
         for name in lower:
@@ -87,7 +94,8 @@ def main():
         print(f"FAIL {line}")
     if errors or worse:
         return 1
-    print(f"PASS no setup or hold WNS lower after the ECO, {len(rows)} modes and corners")
+    print(f"PASS no setup or hold WNS lower after the ECO below {FLOORS['setup_wns']:.2f} ns (setup) "
+          f"or {FLOORS['hold_wns']:.2f} ns (hold), {len(rows)} modes and corners")
     return 0
 
 

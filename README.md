@@ -83,14 +83,14 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI: sign-off's lock, design, bench, coverage and mutant checks, the reset domain check, then the flow through global placement with the flow, floorplan and early sign-off checks |
+| `make test` | The test command, run by CI: sign-off's lock, design, bench, coverage and mutant checks, the reset domain check, the ECO comparison's fault cases, then the flow through global placement with the flow, floorplan and early sign-off checks |
 | `tb/run_bench.sh` | Builds the testbench with Verilator and runs its twelve runs |
 | `tests/fourstate/run.sh` | Four-state Icarus check that no control output is unknown after reset |
 | `tests/reset_domains/run.sh` | Lists every register whose logic takes a register that another reset clears at once (a reset assertion crossing unsynchronized), after checking that a bad case fails |
 | `tests/scan_shift/run.sh [DB]` | Traces the eight scan chains and shifts a pattern through each |
 | `python3 -m model.make_cases` | Writes the bench cases in tests/cases from the reference model |
 | `python3 -m model.selftest` | Checks the model's number formats and convergence |
-| `make views synth floorplan place cts route eco gds` | The flow stage by stage, each redone when its inputs' content changes. `eco` extracts the routed database at both corners as sign-off does, corrects the clock residuals at the leaves, repairs slew, capacitance and hold, routes only what it changed, in two rounds, and fails on a clock set that it cannot bring inside its limit or on a lower WNS in either sign-off mode (`ECO_THREADS`, and `ECO_HOLD_MARGIN` in ns, `ECO_SLEW_MARGIN` and `ECO_CAP_MARGIN` in percent, all 0 by default, and `ECO_SETUP_MARGIN`, the setup slack at ss that its repair aims at when the route missed it, 0.15 ns by default) |
+| `make views synth floorplan place cts route eco gds` | The flow stage by stage, each redone when its inputs' content changes. `eco` extracts the routed database at both corners as sign-off does, corrects the clock residuals at the leaves, repairs slew, capacitance and hold, routes only what it changed, in two rounds, and fails on a clock set that it cannot bring inside its limit or on a WNS in either sign-off mode that goes lower and ends under 0.45 ns for setup or 0.10 ns for hold (tests/cases/eco) (`ECO_THREADS`, and `ECO_HOLD_MARGIN` in ns, `ECO_SLEW_MARGIN` and `ECO_CAP_MARGIN` in percent, all 0 by default, and `ECO_SETUP_MARGIN`, the setup slack at ss that its repair aims at when the route missed it, 0.15 ns by default) |
 | `make signoff` | Everything from a clean checkout to GDS, then the sign-off command in both modes and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make handoff` | Hand-off views in build/handoff from the final database and the parasitics of the last `make signoff`: GDS, LEF, netlists, SPEF per corner, an SDC per mode and a Liberty model per mode and corner, each checked as it is read at the top level |
 | `make check-clocks` | Insertion, skew, scheduled offsets, hold-buffer area and utilization (signoff/scripts) |
