@@ -328,6 +328,40 @@ last picosecond. Commit 03b698e lets a WNS go lower while it stays at or above 0
 fault cases from R19's figures in tests/cases/eco. R20, which had the same inputs up to the ECO
 stage and had reached routing, was stopped, since its stage would have failed the same way.
 
+R22: R19's route with the ECO stage of 03b698e, sign-off S18
+------------------------------------------------------------
+
+R19's clone was brought to commit 03b698e and ``make signoff THREADS=4 CLOCK_THREADS=6
+SIGNOFF_FLAGS=--record`` run there again. make found every stamp up to routing equal and redid
+the ECO stage and everything after it (3,656 s). The comparison passed with the same figures as
+in R19, and S18 gave **SIGNOFF PASS, 28 passed**. The four-state check, the reset domain check, the
+scan shift simulation, the floorplan check and make check-clocks all passed. R22 is not one make
+signoff from a clean clone; it served as the first look at the new layout while R21 ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (S18 on R22)
+     - Value
+   * - Setup WNS, func at ss, tt, ff
+     - +0.241, +4.323, +4.937 ns
+   * - Setup WNS, shift at ss, tt, ff
+     - +5.959, +9.300, +10.757 ns
+   * - Hold WNS, func and shift at ss, tt, ff
+     - +0.141 and +0.173, +0.067 and +0.067, +0.015 and +0.015 ns
+   * - clk_dsp port registers at ss
+     - 3.087 to 3.430 ns (spread 0.343)
+   * - clk_afe port registers at ss
+     - 3.197 to 3.295 ns (spread 0.097)
+   * - pclk port registers at ss
+     - 3.125 to 3.443 ns (spread 0.318)
+   * - clk_dsp unscheduled flops with port registers at ss
+     - 2.998 to 3.468 ns (spread 0.470)
+   * - Clock-pin slew at typical, IR drop, power
+     - 138.6 ps, 0.34% (6.09 mV), 110.8 mW
+   * - Worst framer bus slew (own script on S18's slow parasitics)
+     - 0.591 ns at ANTENNA_4574/DIODE over 1,891 load pins, none above 0.6 ns
+
 Open
 ----
 
