@@ -90,5 +90,5 @@ reason = "test_mode bypasses each reset_sync, so in shift the reset ports drive 
 # Supply feed: both ends of every met5 strap, where the chip grid meets the block.
 # Printed by flow/power_sources.tcl from the floorplan; refresh it when the outline moves.
 [power]
-sources.VDD = [["met5", 1.00, 1697.28], ["met5", 2307.74, 1697.28], ["met5", 1.00, 1642.88], ["met5", 2307.74, 1642.88], ["met5", 1.00, 1588.48], ["met5", 2307.74, 1588.48], ["met5", 1.00, 1534.08], ["met5", 2307.74, 1534.08], ["met5", 1.00, 1479.68], ["met5", 2307.74, 1479.68], ["met5", 1.00, 1425.28], ["met5", 2307.74, 1425.28], ["met5", 1.00, 1370.88], ["met5", 2307.74, 1370.88], ["met5", 1.00, 1316.48], ["met5", 2307.74, 1316.48], ["met5", 1.00, 1262.08], ["met5", 2307.74, 1262.08], ["met5", 1.00, 1207.68], ["met5", 2307.74, 1207.68], ["met5", 1.00, 1153.28], ["met5", 2307.74, 1153.28], ["met5", 1.00, 1098.88], ["met5", 2307.74, 1098.88], ["met5", 1.00, 1044.48], ["met5", 2307.74, 1044.48], ["met5", 1.00, 990.08], ["met5", 2307.74, 990.08], ["met5", 1.00, 935.68], ["met5", 2307.74, 935.68], ["met5", 1.00, 881.28], ["met5", 2307.74, 881.28], ["met5", 1.00, 826.88], ["met5", 2307.74, 826.88], ["met5", 1.00, 772.48], ["met5", 2307.74, 772.48], ["met5", 1.00, 718.08], ["met5", 2307.74, 718.08], ["met5", 1.00, 663.68], ["met5", 2307.74, 663.68], ["met5", 1.00, 609.28], ["met5", 2307.74, 609.28], ["met5", 1.00, 554.88], ["met5", 2307.74, 554.88], ["met5", 1.00, 500.48], ["met5", 2307.74, 500.48], ["met5", 1.00, 446.08], ["met5", 2307.74, 446.08], ["met5", 1.00, 391.68], ["met5", 2307.74, 391.68], ["met5", 1.00, 337.28], ["met5", 2307.74, 337.28], ["met5", 1.00, 282.88], ["met5", 2307.74, 282.88], ["met5", 1.00, 228.48], ["met5", 2307.74, 228.48], ["met5", 1.00, 174.08], ["met5", 2307.74, 174.08], ["met5", 1.00, 119.68], ["met5", 2307.74, 119.68], ["met5", 1.00, 65.28], ["met5", 2307.74, 65.28]]
-sources.VSS = [["met5", 1.00, 1724.48], ["met5", 2307.74, 1724.48], ["met5", 1.00, 1670.08], ["met5", 2307.74, 1670.08], ["met5", 1.00, 1615.68], ["met5", 2307.74, 1615.68], ["met5", 1.00, 1561.28], ["met5", 2307.74, 1561.28], ["met5", 1.00, 1506.88], ["met5", 2307.74, 1506.88], ["met5", 1.00, 1452.48], ["met5", 2307.74, 1452.48], ["met5", 1.00, 1398.08], ["met5", 2307.74, 1398.08], ["met5", 1.00, 1343.68], ["met5", 2307.74, 1343.68], ["met5", 1.00, 1289.28], ["met5", 2307.74, 1289.28], ["met5", 1.00, 1234.88], ["met5", 2307.74, 1234.88], ["met5", 1.00, 1180.48], ["met5", 2307.74, 1180.48], ["met5", 1.00, 1126.08], ["met5", 2307.74, 1126.08], ["met5", 1.00, 1071.68], ["met5", 2307.74, 1071.68], ["met5", 1.00, 1017.28], ["met5", 2307.74, 1017.28], ["met5", 1.00, 962.88], ["met5", 2307.74, 962.88], ["met5", 1.00, 908.48], ["met5", 2307.74, 908.48], ["met5", 1.00, 854.08], ["met5", 2307.74, 854.08], ["met5", 1.00, 799.68], ["met5", 2307.74, 799.68], ["met5", 1.00, 745.28], ["met5", 2307.74, 745.28], ["met5", 1.00, 690.88], ["met5", 2307.74, 690.88], ["met5", 1.00, 636.48], ["met5", 2307.74, 636.48], ["met5", 1.00, 582.08], ["met5", 2307.74, 582.08], ["met5", 1.00, 527.68], ["met5", 2307.74, 527.68], ["met5", 1.00, 473.28], ["met5", 2307.74, 473.28], ["met5", 1.00, 418.88], ["met5", 2307.74, 418.88], ["met5", 1.00, 364.48], ["met5", 2307.74, 364.48], ["met5", 1.00, 310.08], ["met5", 2307.74, 310.08], ["met5", 1.00, 255.68], ["met5", 2307.74, 255.68], ["met5", 1.00, 201.28], ["met5", 2307.74, 201.28], ["met5", 1.00, 146.88], ["met5", 2307.74, 146.88], ["met5", 1.00, 92.48], ["met5", 2307.74, 92.48], ["met5", 1.00, 38.08], ["met5", 2307.74, 38.08]]
+sources.VDD = [["met5", 1.00, 1697.28], ["met5", 2307.28, 1697.28], ["met5", 1.00, 1642.88], ["met5", 2307.28, 1642.88], ["met5", 1.00, 1588.48], ["met5", 2307.28, 1588.48], ["met5", 1.00, 1534.08], ["met5", 2307.28, 1534.08], ["met5", 1.00, 1479.68], ["met5", 2307.28, 1479.68], ["met5", 1.00, 1425.28], ["met5", 2307.28, 1425.28], ["met5", 1.00, 1370.88], ["met5", 2307.28, 1370.88], ["met5", 1.00, 1316.48], ["met5", 2307.28, 1316.48], ["met5", 1.00, 1262.08], ["met5", 2307.28, 1262.08], ["met5", 1.00, 1207.68], ["met5", 2307.28, 1207.68], ["met5", 1.00, 1153.28], ["met5", 2307.28, 1153.28], ["met5", 1.00, 1098.88], ["met5", 2307.28, 1098.88], ["met5", 1.00, 1044.48], ["met5", 2307.28, 1044.48], ["met5", 1.00, 990.08], ["met5", 2307.28, 990.08], ["met5", 1.00, 935.68], ["met5", 2307.28, 935.68], ["met5", 1.00, 881.28], ["met5", 2307.28, 881.28], ["met5", 1.00, 826.88], ["met5", 2307.28, 826.88], ["met5", 1.00, 772.48], ["met5", 2307.28, 772.48], ["met5", 1.00, 718.08], ["met5", 2307.28, 718.08], ["met5", 1.00, 663.68], ["met5", 2307.28, 663.68], ["met5", 1.00, 609.28], ["met5", 2307.28, 609.28], ["met5", 1.00, 554.88], ["met5", 2307.28, 554.88], ["met5", 1.00, 500.48], ["met5", 2307.28, 500.48], ["met5", 1.00, 446.08], ["met5", 2307.28, 446.08], ["met5", 1.00, 391.68], ["met5", 2307.28, 391.68], ["met5", 1.00, 337.28], ["met5", 2307.28, 337.28], ["met5", 1.00, 282.88], ["met5", 2307.28, 282.88], ["met5", 1.00, 228.48], ["met5", 2307.28, 228.48], ["met5", 1.00, 174.08], ["met5", 2307.28, 174.08], ["met5", 1.00, 119.68], ["met5", 2307.28, 119.68], ["met5", 1.00, 65.28], ["met5", 2307.28, 65.28]]
+sources.VSS = [["met5", 1.00, 1724.48], ["met5", 2307.28, 1724.48], ["met5", 1.00, 1670.08], ["met5", 2307.28, 1670.08], ["met5", 1.00, 1615.68], ["met5", 2307.28, 1615.68], ["met5", 1.00, 1561.28], ["met5", 2307.28, 1561.28], ["met5", 1.00, 1506.88], ["met5", 2307.28, 1506.88], ["met5", 1.00, 1452.48], ["met5", 2307.28, 1452.48], ["met5", 1.00, 1398.08], ["met5", 2307.28, 1398.08], ["met5", 1.00, 1343.68], ["met5", 2307.28, 1343.68], ["met5", 1.00, 1289.28], ["met5", 2307.28, 1289.28], ["met5", 1.00, 1234.88], ["met5", 2307.28, 1234.88], ["met5", 1.00, 1180.48], ["met5", 2307.28, 1180.48], ["met5", 1.00, 1126.08], ["met5", 2307.28, 1126.08], ["met5", 1.00, 1071.68], ["met5", 2307.28, 1071.68], ["met5", 1.00, 1017.28], ["met5", 2307.28, 1017.28], ["met5", 1.00, 962.88], ["met5", 2307.28, 962.88], ["met5", 1.00, 908.48], ["met5", 2307.28, 908.48], ["met5", 1.00, 854.08], ["met5", 2307.28, 854.08], ["met5", 1.00, 799.68], ["met5", 2307.28, 799.68], ["met5", 1.00, 745.28], ["met5", 2307.28, 745.28], ["met5", 1.00, 690.88], ["met5", 2307.28, 690.88], ["met5", 1.00, 636.48], ["met5", 2307.28, 636.48], ["met5", 1.00, 582.08], ["met5", 2307.28, 582.08], ["met5", 1.00, 527.68], ["met5", 2307.28, 527.68], ["met5", 1.00, 473.28], ["met5", 2307.28, 473.28], ["met5", 1.00, 418.88], ["met5", 2307.28, 418.88], ["met5", 1.00, 364.48], ["met5", 2307.28, 364.48], ["met5", 1.00, 310.08], ["met5", 2307.28, 310.08], ["met5", 1.00, 255.68], ["met5", 2307.28, 255.68], ["met5", 1.00, 201.28], ["met5", 2307.28, 201.28], ["met5", 1.00, 146.88], ["met5", 2307.28, 146.88], ["met5", 1.00, 92.48], ["met5", 2307.28, 92.48], ["met5", 1.00, 38.08], ["met5", 2307.28, 38.08]]
