@@ -1,20 +1,47 @@
 Bodkin-XPIC integration notes
 =============================
 
-Bodkin-XPIC (``bodkin_xpic``) is one flat hard block of 2305.98 by 1735.36 um that holds the
+Bodkin-XPIC (``bodkin_xpic``) is one flat hard block of 2308.28 by 1738.08 um that holds the
 receive equalizer and its six SRAM macros. You place it as a macro, drive it with three mutually
 asynchronous clocks and three resets, and join its supplies at the ends of its met5 straps. What
 the block does at its ports and registers is given in the interface description, and how it works
 in the specification. These notes give what the block needs from the chip and what it gives.
 
-These notes describe the hand-off of release 1.4. The RTL has been corrected since, and its layout
-(run R16) is not released yet, so none of its figures appear here. Figures name the run that made
-them. R12 is the routed and streamed layout of release 1.4 and S16
-the sign-off run on it (see the document Runs and its record Release 1.4: runs R11 and R12).
-"make handoff on R12" means the hand-off views built from the database of R12 with the parasitics
-that S16 extracted. S16 gives SIGNOFF PASS, and every item of the project's own clock check passes
-at both corners. Two thin margins remain open. They are listed on the repository's front page
-(section Closed and open) and at the end of these notes.
+Figures name the run that made them. R21 is the layout of release 1.5, commit
+03b698e, from one make signoff on a clean clone at 11 threads, and S19 is the sign-off run on it
+(see the document Runs). "make handoff on R21" means the hand-off views built from the database of
+R21 with the parasitics that S19 extracted. S19 gives SIGNOFF PASS with 28 checks passed. The
+project's clock check (make check-clocks) passes every item at both corners, and the four-state
+check, the reset domain check, the scan shift simulation and the floorplan check (23 items) pass.
+
+.. list-table:: Worst slack in S19 (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, ss_100C_1v60
+     - Setup, tt_025C_1v80
+     - Setup, ff_n40C_1v95
+     - Hold, ss_100C_1v60
+     - Hold, tt_025C_1v80
+     - Hold, ff_n40C_1v95
+   * - func
+     - +0.271
+     - +4.331
+     - +4.942
+     - +0.140
+     - +0.078
+     - +0.021
+   * - shift
+     - +5.927
+     - +9.303
+     - +10.767
+     - +0.190
+     - +0.078
+     - +0.021
+
+Setup includes recovery. Every slack in the table is positive, so no path fails. The thinnest
+margin is hold at ff_n40C_1v95 in both modes. In func it lies on the input path from ``scan_in[2]``
+into the scan input of ``u_delay1.p0_rdata[16]`` (see Ports).
 
 Clocks
 ------
@@ -71,67 +98,72 @@ SRAM clock pin of the clock, which the timing models carry as their clock tree p
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R12)
-     - All sinks from the pin (make handoff on R12)
-     - Port registers with the driver (make check-clocks on R12)
+     - Port registers from the pin (make handoff on R21)
+     - All sinks from the pin (make handoff on R21)
+     - Port registers with the driver (make check-clocks on R21)
    * - ss_100C_1v60
-     - 3.105 to 3.396 ns
-     - 3.044 to 3.644 ns
-     - 3.170 to 3.461 ns
+     - 3.019 to 3.355 ns
+     - 2.932 to 3.582 ns
+     - 3.088 to 3.424 ns
    * - tt_025C_1v80
-     - 1.747 to 1.895 ns
-     - 1.711 to 2.048 ns
+     - 1.713 to 1.892 ns
+     - 1.636 to 2.021 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.159 to 1.254 ns
-     - 1.126 to 1.361 ns
-     - 1.180 to 1.275 ns
+     - 1.137 to 1.256 ns
+     - 1.077 to 1.338 ns
+     - 1.160 to 1.279 ns
 
 .. list-table:: clk_afe
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R12)
-     - All sinks from the pin (make handoff on R12)
-     - Port registers with the driver (make check-clocks on R12)
+     - Port registers from the pin (make handoff on R21)
+     - All sinks from the pin (make handoff on R21)
+     - Port registers with the driver (make check-clocks on R21)
    * - ss_100C_1v60
-     - 3.159 to 3.322 ns
-     - 3.159 to 3.395 ns
-     - 3.209 to 3.372 ns
+     - 3.108 to 3.210 ns
+     - 3.108 to 3.321 ns
+     - 3.194 to 3.296 ns
    * - tt_025C_1v80
-     - 1.764 to 1.854 ns
-     - 1.760 to 1.873 ns
+     - 1.737 to 1.805 ns
+     - 1.737 to 1.837 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.186 to 1.245 ns
-     - 1.174 to 1.250 ns
-     - 1.202 to 1.261 ns
+     - 1.167 to 1.214 ns
+     - 1.167 to 1.225 ns
+     - 1.197 to 1.244 ns
 
 .. list-table:: pclk
    :header-rows: 1
 
    * - Corner
-     - Port registers from the pin (make handoff on R12)
-     - All sinks from the pin (make handoff on R12)
-     - Port registers with the driver (make check-clocks on R12)
+     - Port registers from the pin (make handoff on R21)
+     - All sinks from the pin (make handoff on R21)
+     - Port registers with the driver (make check-clocks on R21)
    * - ss_100C_1v60
-     - 3.138 to 3.310 ns
-     - 3.117 to 3.327 ns
-     - 3.187 to 3.358 ns
+     - 3.077 to 3.402 ns
+     - 3.077 to 3.402 ns
+     - 3.127 to 3.452 ns
    * - tt_025C_1v80
-     - 1.713 to 1.817 ns
-     - 1.705 to 1.827 ns
+     - 1.678 to 1.867 ns
+     - 1.678 to 1.867 ns
      - not recorded
    * - ff_n40C_1v95
-     - 1.124 to 1.195 ns
-     - 1.117 to 1.200 ns
-     - 1.140 to 1.211 ns
+     - 1.098 to 1.219 ns
+     - 1.098 to 1.219 ns
+     - 1.114 to 1.235 ns
 
-In R12 the port registers of all three clocks lie inside the window, both from the pin and with the
-assumed driver. The earliest is clk_dsp's at 3.105 ns from the pin, and the latest is also
-clk_dsp's, at 3.461 ns with the driver, 0.039 ns inside the limit. The make handoff figures come
-from 262 clk_dsp, 80 clk_afe and 132 pclk port registers, and the clock tree paths from 5,533
-clk_dsp, 758 clk_afe and 257 pclk sinks.
+In R21 the port registers of all three clocks lie inside the window, both from the pin and with the
+assumed driver. The earliest is clk_dsp's at 3.019 ns from the pin, 0.019 ns above 3.0 ns, and the
+latest is pclk's at 3.452 ns with the driver, 0.048 ns below 3.5 ns. The make handoff figures come
+from 262 clk_dsp, 80 clk_afe and 132 pclk port registers, and the clock tree paths from 5,571
+clk_dsp, 758 clk_afe and 258 pclk sinks.
+
+make check-clocks on R21 puts the skew at ss_100C_1v60, latest minus earliest, at 0.336 ns among
+the clk_dsp port registers and pass-through flops, 0.102 ns among the clk_afe and 0.325 ns among
+the pclk port registers. With every other unscheduled flop of the clock it is 0.485, 0.213 and
+0.325 ns. The limit is 0.6 ns, and no spread at ff_n40C_1v95 exceeds 0.183 ns.
 
 Ports
 -----
@@ -144,22 +176,33 @@ output delay is the part left to your logic after the pin. Every input is timed 
 loaded with 20 fF. Drive the pins at least that strongly and load the outputs no more, or time the
 boundary with the timing models.
 
+With these minimum delays the block keeps a hold margin of +0.078 ns on its functional inputs
+(``apb_pwdata[9]`` into ``u_apb.request_wdata[9]``), +0.021 ns on ``scan_in[7:0]`` (``scan_in[2]``
+into the scan input of ``u_delay1.p0_rdata[16]``) and +0.356 ns on its outputs (the register
+``txf_out_data[40]`` to the port of the same name), all at ff_n40C_1v95. They were timed by OpenSTA
+on R21's database with S19's parasitics and the func constraints. A launching clock at your side
+that arrives earlier than the block's mean arrival, or a capturing clock that arrives later, takes
+from these margins.
+
 Every output pin except ``scan_out[7:0]`` is driven by a ``sky130_fd_sc_hd__buf_8`` placed beside
 the pin. The buffer is named after the port with ``_pin`` (``txf_out_data_41_pin`` drives
 ``txf_out_data[41]``), and the block's output drive is that buffer's. The scan outputs are driven
 by a ``sky130_fd_sc_hd__buf_4`` each (``scan_out_5_port_buffer``). On the framer bus the wire from
-the pass-through registers ends on the buffer's input, not on the pin, and 197
+the pass-through registers ends on the buffer's input, not on the pin, and 199
 ``sky130_fd_sc_hd__buf_8`` repeaters, placed in the framer channel before global routing, split it.
-In R12 the bus's worst slew at ss_100C_1v60 is 0.504 ns over its 1,093 load pins (the project's own
-script on S16's slow extraction), and the pass-through budgets hold with +3.199 ns from input to
-register and +3.357 ns from register to output. The worst slew of the design in S16 is 0.971 ns
-at ``place24867/A``, a repair buffer off the framer bus, against the limit of 1.0 ns. In
-S14 it was the input of ``txf_out_data_41_pin`` at the end of the bus, at 0.962 ns.
+In R21 the bus's worst slew at ss_100C_1v60 is 0.556 ns over its 1,891 load pins, none above 0.6 ns
+(OpenSTA on S19's slow extraction, following the bus through its buffers and hold delay cells), and
+the pass-through budgets hold with +3.024 ns from input to register and +4.343 ns from register to
+output. The worst slew of the design in S19 is 0.953 ns, at the ``D`` pin of
+``u_tracker3.energy[4]`` (a ``sky130_fd_sc_hd__sdfxtp_1``) off the framer bus, against the limit of
+1.0 ns.
 
-Pin positions are read from the hand-off abstract (make handoff on R12). They are the same as in
-R10. The position runs along the edge from the block's origin at its lower left corner: upwards on
-the west and east edges and eastwards on the north and south edges. The pins reach 0.8 um into the
-block on met3 and 0.485 um on met2.
+Pin positions are read from the hand-off abstract (make handoff on R21). Since release 1.4 (R12),
+whose outline was smaller, rst_afe_n, rst_dsp_n, the stream outputs, m_axis_tready, pclk, presetn,
+the APB inputs, the APB outputs, test_mode and scan_out[7:0] have moved, and the other pins have
+kept their positions. The position runs along the edge from the block's origin at its lower left
+corner: upwards on the west and east edges and eastwards on the north and south edges. The pins
+reach 0.8 um into the block on met3 and 0.485 um on met2.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -185,7 +228,7 @@ block on met3 and 0.485 um on met2.
    * - ``rst_afe_n``
      - in
      - West, met3
-     - 775.5
+     - 956.4
      - async
      - See Resets
    * - ``clk_dsp``
@@ -197,37 +240,37 @@ block on met3 and 0.485 um on met2.
    * - ``rst_dsp_n``
      - in
      - East, met3
-     - 763.3
+     - 952.3
      - async
      - See Resets
    * - ``m_axis_tdata[47:0]``, ``m_axis_tvalid``
      - out
      - East, met3
-     - 900.7 to 983.6
+     - 763.3 to 885.7
      - clk_dsp
      - Output 5.3 ns
    * - ``m_axis_tready``
      - in
      - East, met3
-     - 925.1
+     - 884.3
      - clk_dsp
      - Input 5.3 ns
    * - ``pclk``
      - in
      - East, met3
-     - 770.1
+     - 982.3
      -
      -
    * - ``presetn``
      - in
      - East, met3
-     - 775.5
+     - 980.9
      - async
      - See Resets
    * - ``apb_paddr[11:2]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``
      - in
      - East, met3
-     - 786.4 to 899.3
+     - 851.7 to 986.3
      - pclk
      - Input 16 ns
    * - ``apb_paddr[1:0]``
@@ -239,7 +282,7 @@ block on met3 and 0.485 um on met2.
    * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
      - out
      - East, met3
-     - 785.1 to 896.6
+     - 854.4 to 985.0
      - pclk
      - Output 16 ns
    * - ``txf_in_data[63:0]``, ``txf_in_valid``
@@ -257,7 +300,7 @@ block on met3 and 0.485 um on met2.
    * - ``scan_en``, ``test_mode``
      - in
      - South, met2
-     - 10.3 and 586.3
+     - 10.3 and 603.8
      -
      - Held at 0 (see Scan test)
    * - ``scan_in[7:0]``
@@ -269,7 +312,7 @@ block on met3 and 0.485 um on met2.
    * - ``scan_out[7:0]``
      - out
      - South, met2
-     - 95.9 to 132.7
+     - 93.2 to 157.6
      - Each chain's clock
      - Output, as scan_in
 
@@ -285,11 +328,14 @@ Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and released through a reset
-synchronizer in every domain that it clears. You can therefore assert and release a reset at any
-time with respect to its clock. The minimum lengths are counted in periods of running clocks. The
-effect of each reset alone, and of a reset during a transfer between clocks, is given in the
-specification (section Resets) and in the interface description (sections Resets and Where
-requests meet).
+synchronizer. You can therefore assert and release a reset at any time with respect to its clock.
+A reset clears at once only the flops of its own domain. The clk_afe domain is the exception,
+because clk_afe may be stopped, so rst_dsp_n clears it at once as well. rst_afe_n reaches clk_dsp,
+and rst_dsp_n reaches pclk, only as a level through a two-flop synchronizer, two edges of that
+clock later. presetn reaches clk_dsp only through the control values sent after it. The minimum
+lengths are counted in periods of running clocks. The effect of each reset alone, and of a reset
+during a transfer between clocks, is given in the specification (section Resets) and in the
+interface description (sections Resets and Where requests meet).
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +353,12 @@ requests meet).
        values sent again before the core is ready
    * - ``presetn``
      - 3 pclk periods, 120 ns
-     - Registers to their reset values, which then reach clk_dsp and stop the stream (enable 0)
+     - Registers to their reset values, which then reach clk_dsp and stop the stream (enable 0). The
+       handshakes between pclk and clk_dsp are left alone and complete
 
 An APB coefficient access that needs the clk_dsp domain while it is in reset completes with
-PSLVERR and has no effect.
+PSLVERR and has no effect. A coefficient write that presetn cuts off may or may not take effect,
+depending on whether clk_dsp has already taken it, and its answer is dropped.
 
 Scan test
 ---------
@@ -323,22 +371,22 @@ The flow inserts eight scan chains, stitched after placement. No chain crosses c
    * - Chain (``scan_in[k]`` to ``scan_out[k]``)
      - Clock
      - Flops
-   * - 0 to 4
+   * - 0, 2 and 4
      - clk_dsp
-     - 920 each
-   * - 5
+     - 926 each
+   * - 1, 3 and 5
      - clk_dsp
-     - 921
+     - 927 each
    * - 6
      - clk_afe
      - 758
    * - 7
      - pclk
-     - 257
+     - 258
 
-The lengths are those of the routed database of R12 (its chain list, 6,536 flops in all), the same
-as in R10. The scan shift simulation, which holds test_mode and scan_en at 1, passes on that
-database (front page, section Closed and open).
+The lengths are those of the routed database of R21 (its chain list, 6,575 flops in all). The scan
+shift simulation, which holds test_mode and scan_en at 1, passes on that database in R21's make
+signoff.
 
 In functional operation, hold ``scan_en`` and ``test_mode`` at 0. For scan shift the tester must
 meet the conditions of the shift mode, the only test mode that is timed:
@@ -376,66 +424,67 @@ estimates. The activity comes from a simulation without cell delays, so glitch p
      - Value
      - Run
    * - Total power
-     - 111.6 mW
-     - S16
+     - 110.8 mW
+     - S19
    * - SRAMs
      - 41.4 mW
-     - S16
+     - S19
    * - Clock network
-     - 19.1 mW (1,999 buffers, inverters and gates)
-     - S16
+     - 17.2 mW (1,785 buffers, inverters and gates)
+     - S19
    * - Leakage
      - 0.06 mW
-     - S16
+     - S19
    * - Static IR drop, VDD
-     - 0.353% (6.35 mV), at clk_dsp_tree_10
-     - S16
+     - 0.338% (6.08 mV), at clk_dsp_tree_3
+     - S19
    * - Static IR drop, VSS
-     - 0.354% (6.38 mV), at clk_dsp_tree_9
-     - S16
+     - 0.337% (6.07 mV), at clk_dsp_tree_6
+     - S19
 
-The drop was computed with ideal supplies at both ends of every met5 strap: 62 points for VDD and 64
-for VSS, at x = 1.00 um on the west edge and x = 2304.98 um on the east edge. The straps are 3.2 um
-wide, run east to west, and repeat every 54.4 um for each supply. The block uses about 12% of the
-3% static limit per rail (0.35% of VDD on the worse rail, VSS). Your grid's drop up to the strap
-ends adds to it, so with 3% for the whole chip your grid may drop up to about 2.65% at the strap
-ends. The figures hold only if you connect every strap at both ends. Signals do not use met5, and
-the abstract blocks every layer over the whole block, so you route nothing across it.
+The drop was computed with ideal supplies at both ends of every met5 strap: 62 points for VDD and
+64 for VSS. Sign-off feeds each point over the end of its strap, from x = 0 to 3.20 um on the west
+edge and from x = 2305.00 to 2308.28 um on the east edge. The straps are 3.2 um wide, run east to
+west, and repeat every 54.4 um for each supply. The block uses about 11% of the 3% static limit per
+rail (0.34% on the worse rail, VDD). Your grid's drop up to the strap ends adds to it, so with 3%
+for the whole chip your grid may drop up to about 2.66% at the strap ends. The figures hold only if
+you connect every strap at both ends. Signals do not use met5, and the abstract blocks every layer
+over the whole block, so you route nothing across it.
 
 SRAM timing estimates
 ---------------------
 
 The SRAM Liberty is typical only. The flow and sign-off use copies scaled by 1.3 at ss_100C_1v60
 and by 0.8 at ff_n40C_1v95, so every figure that rests on the macro's timing is an estimate. The
-worst slacks in func on paths that start or end at a macro, timed by OpenSTA on R12's database with
-S16's parasitics of each corner and the func constraints, are below. The worst path into an SRAM
-input at ss_100C_1v60 runs from accumulate_first into u_delay2's addr0[6] at +0.376 ns. S16's worst
-setup path lies outside the macros (u_lane_2_h.sample_held[19] into u_lane_2_v.term_q[18], +0.348
-ns). The minimum periods are S16's own:
+worst slacks in func on paths that start or end at a macro, timed by OpenSTA on R21's database with
+S19's parasitics of each corner and the func constraints, are below. The worst path into an SRAM
+input at ss_100C_1v60 runs from ``u_fifo0.rd_pairs[0]`` into u_delay2's addr0[2] at +1.242 ns.
+S19's worst setup path lies outside the macros (``result_v_q[3]`` into ``u_axis.pair_data[40]``,
++0.271 ns). The minimum periods are S19's own:
 
 .. list-table::
    :header-rows: 1
 
-   * - Path (R12, func)
+   * - Path (R21, func)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - SRAM read data to capture register, setup
-     - +3.042 ns
-     - +4.456 ns
-     - +5.030 ns
+     - +2.787 ns
+     - +4.331 ns
+     - +4.942 ns
    * - SRAM read data to capture register, hold
-     - +6.727 ns
-     - +6.751 ns
-     - +6.762 ns
+     - +6.746 ns
+     - +6.746 ns
+     - +6.757 ns
    * - Into SRAM inputs, setup
-     - +0.376 ns
-     - +6.198 ns
-     - +8.697 ns
+     - +1.242 ns
+     - +6.839 ns
+     - +9.168 ns
    * - Into SRAM inputs, hold
-     - +0.871 ns
-     - +0.392 ns
-     - +0.234 ns
+     - +1.096 ns
+     - +0.521 ns
+     - +0.311 ns
    * - Minimum period at the SRAM clock
      - +11.005 ns
      - +11.542 ns
@@ -444,10 +493,9 @@ ns). The minimum periods are S16's own:
 The macro's read data is held only briefly after the next rising edge, and its Liberty has no arc
 for that, so timing analysis cannot see the hazard. Each capture register therefore sits against
 the macro's data pins and is clocked within 0.3 ns of the macro, whose clock pins have a clock
-buffer each. In R12 the SRAM groups of all six macros span 0.126 to 0.190 ns at ss_100C_1v60 and
-0.044 to 0.074 ns at ff_n40C_1v95 (make check-clocks on R12). u_delay0's group, which missed the
-limit in R10, spans 0.171 ns at ss_100C_1v60. The SRAM clock pins count among the sinks of the
-timing models' clock tree paths.
+buffer each. In R21 the SRAM groups of all six macros span 0.102 to 0.196 ns at ss_100C_1v60 and
+0.044 to 0.075 ns at ff_n40C_1v95 (make check-clocks on R21). The SRAM clock pins count among the
+sinks of the timing models' clock tree paths.
 
 Timing models
 -------------
@@ -478,18 +526,18 @@ sign-off's parasitics are missing or older than the database. You rebuild everyt
    make handoff    # the views, each checked as below
 
 ``HANDOFF`` selects another folder, ``HANDOFF_PARASITICS`` another folder of sign-off's parasitics
-and ``HANDOFF_THREADS`` the threads of each OpenROAD session (4 by default). On R12 the whole target
-took 515 s with 4 threads.
+and ``HANDOFF_THREADS`` the threads of each OpenROAD session (4 by default). On R21 the whole
+target took about 690 s with 4 threads.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Size (R12)
+     - Size (R21)
      - Content
      - Checked by make handoff
    * - ``bodkin_xpic.gds``
-     - 122,587,772 bytes
+     - 122,997,028 bytes
      - Stream of the block with the kit's SRAM layout merged
      - Copied unchanged from the flow's stream, which sign-off's DRC and LVS read
    * - ``bodkin_xpic.lef``
@@ -497,25 +545,25 @@ took 515 s with 4 threads.
      - Abstract: 365 signal pins on met2 and met3, VDD and VSS on met5, every layer blocked
      - Read with the platform's LEF, its pins compared with both netlists by name and direction
    * - ``bodkin_xpic.v``
-     - 11.8 MB
-     - Netlist without supplies or physical-only cells, 104,793 instances
+     - 11.9 MB
+     - Netlist without supplies or physical-only cells, 107,261 instances
      - Read and linked, its 365 ports compared with the abstract
    * - ``bodkin_xpic.pwr.v``
-     - 47.8 MB
-     - Netlist with VDD and VSS and every cell, 420,549 instances
+     - 48.2 MB
+     - Netlist with VDD and VSS and every cell, 423,763 instances
      - Read and linked, its 367 ports compared with the abstract
    * - ``bodkin_xpic_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``, ``_ff_n40C_1v95.spef``
-     - 103.4 to 105.0 MB
+     - 103.5 to 105.1 MB
      - Sign-off's extraction of each corner: maximum RC, nominal and minimum RC
-     - Read into the database: one net for each of the 101,470 routed nets, no unknown name, and
-       total capacitance falling from slow to fast (673.2, 619.1 and 551.8 pF)
+     - Read into the database: one net for each of the 102,496 routed nets, no unknown name,
+       and total capacitance falling from slow to fast (663.5, 610.0 and 543.6 pF)
    * - ``bodkin_xpic.func.sdc``, ``bodkin_xpic.shift.sdc``
-     - 145.0 and 154.6 kB
+     - 144.5 and 154.0 kB
      - Constraints of each mode, with the budgets resolved to reference registers
      - Read in a fresh session on the netlist: every query matches, and the file writes back
        unchanged
    * - ``bodkin_xpic_func_<corner>.lib``, ``bodkin_xpic_shift_<corner>.lib``
-     - 273.5 to 273.9 kB
+     - 273.3 to 273.7 kB
      - Timing model of each mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
      - Read with the Liberty reader. The clock tree paths of each clock equal its earliest and
        latest sink in the database, with the same corner and parasitics, within 0.002 ns, and the
@@ -529,7 +577,7 @@ a model checked against another corner's parasitics, and missing or older sign-o
 What was not checked
 --------------------
 
-- Metal density. S16's DRC ran without it.
+- Metal density. S19's DRC ran without it.
 - The SRAM's internals. LVS treats the macros as the kit's black boxes, and their timing is the
   typical Liberty, scaled.
 - The stream against the abstract. The LEF is written from the database and is not compared with
@@ -540,8 +588,3 @@ What was not checked
   that they read back unchanged, and sign-off judges the source constraints.
 - Capture timing (test_mode at 1, scan_en at 0) and the settling of scan_en and test_mode. The
   40 ns allowance above is a requirement, not a measured figure.
-- The open items of R12 (front page, section Closed and open). Every item of make check-clocks
-  passes at both corners, but the latest clk_dsp port registers (3.461 ns at ss_100C_1v60 with the
-  driver) lie 0.039 ns inside the 3.5 ns limit, where the release aimed at 0.05 ns of margin. The
-  worst slew of the design (``place24867/A``) has 0.029 ns of margin to the 1.0 ns limit. Sign-off
-  S16 passes every check.

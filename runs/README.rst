@@ -627,6 +627,17 @@ count standard cells without taps and macros.
      - not counted
      - 
      - clock_calibration.rst
+   * - C27
+     - ab90113's tree stage on R16's placement (f161afa's RTL), 6 threads
+     - Clock tree, trim with the last pad's size: clk_dsp 3.196 ns against 3.18
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not counted
+     - 
+     - release_1_5.rst
    * - G15
      - as C26
      - Global route
@@ -770,6 +781,50 @@ count standard cells without taps and macros.
      -
      -
      - release_1_5.rst
+   * - R19
+     - a54e392, make signoff from a clean clone, 7 threads
+     - ECO stage, stopped by its comparison (func ff setup 4.987 to 4.937 ns)
+     - +0.234 extracted
+     - 0.00
+     - +0.015 at ff
+     - 0
+     - 0
+     - 
+     - 
+     - release_1_5.rst
+   * - R20
+     - 81b3856, make signoff from a clean clone, 7 threads
+     - Stopped by hand in routing (R19's inputs up to the ECO stage)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_1_5.rst
+   * - R21
+     - 03b698e, make signoff from a clean clone, 11 threads
+     - GDS, sign-off S19 (SIGNOFF PASS), every project script passes; release 1.5
+     - +0.271 extracted
+     - 0.00
+     - +0.021 at ff
+     - 0
+     - 0
+     - 107,255 placed, taps and diodes included
+     - 49.49%
+     - release_1_5.rst
+   * - R22
+     - 03b698e on R19's route, make signoff from the ECO stage, 4 threads
+     - GDS, sign-off S18 (SIGNOFF PASS), every project script passes
+     - +0.241 extracted
+     - 0.00
+     - +0.015 at ff
+     - 0
+     - 0
+     - 107,241 placed
+     - 49.49%
+     - release_1_5.rst
 
 From C1 on, the clocks are propagated and hold is the worst at ff_n40C_1v95 after repair. Rows C
 use placement parasitics and rows G the global routes' estimates. C1 and C3 ran on earlier
@@ -785,5 +840,5 @@ Rows R use extracted parasitics from sign-off once routed. Other records: trial_
 (the choice of TAPS), signoff_first.rst (the first sign-off runs), clock_measure.rst (skew as
 spread), repeatability.rst (stage by stage against R7), eco.rst (the ECO stage, runs E1 to E10),
 clock_eco.rst (the clock ECO, trials X1 to X4 and runs E11 to E14), release_1_5.rst (runs R13 to
-R16 on the corrected RTL). routed.png is written by make picture from the final database of R16,
-and signoff.csv by signoff run --record (S17 on R16).
+R22 on the corrected RTL). routed.png is written by make picture from the final database of R21,
+and signoff.csv by signoff run --record (S19 on R21).

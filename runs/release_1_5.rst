@@ -362,15 +362,81 @@ signoff from a clean clone; it served as the first look at the new layout while 
    * - Worst framer bus slew (own script on S18's slow parasitics)
      - 0.591 ns at ANTENNA_4574/DIODE over 1,891 load pins, none above 0.6 ns
 
+R21: commit 03b698e, the release run of release 1.5
+----------------------------------------------------
+
+R21 ran ``make signoff THREADS=11 CLOCK_THREADS=6 SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 03b698e with an empty build folder, in 7,633 s. Synthesis gave 94,311 cells, and the die is
+2308.28 by 1738.08 um. The tree stage landed the roots as in R19 (clk_dsp 3.185 ns against 3.18).
+Global routing had no overflow, and detailed routing ended with 0 violations. On the ECO stage's
+extraction the route gave func setup +0.241 ns at ss and hold +0.021 ns at ff. The clock ECO found
+no item missed before its edits, and the comparison passed:
+
+.. code-block:: text
+
+   func   ss_100C_1v60     0.241 ->    0.271    0.000 ->    0.000    0.140 ->    0.140    0.000 ->    0.000  ok
+   func   ff_n40C_1v95     4.991 ->    4.942    0.000 ->    0.000    0.021 ->    0.021    0.000 ->    0.000  ok
+   shift  ss_100C_1v60     5.929 ->    5.927    0.000 ->    0.000    0.191 ->    0.190    0.000 ->    0.000  ok
+   shift  ff_n40C_1v95    10.767 ->   10.767    0.000 ->    0.000    0.021 ->    0.021    0.000 ->    0.000  ok
+   PASS no setup or hold WNS lower after the ECO below 0.45 ns (setup) or 0.10 ns (hold), 4 modes and corners
+
+S19 gave **SIGNOFF PASS, 28 passed** (not applicable: lock, frozen, rebuilt, levels, faults,
+record). The four-state check, the reset domain check, the scan shift simulation, the floorplan
+check (23 of 23) and make check-clocks all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (S19 on R21)
+     - Value
+   * - Setup WNS, func at ss, tt, ff
+     - +0.271, +4.331, +4.942 ns
+   * - Setup WNS, shift at ss, tt, ff
+     - +5.927, +9.303, +10.767 ns
+   * - Hold WNS, func and shift at ss, tt, ff
+     - +0.140 and +0.190, +0.078 and +0.078, +0.021 and +0.021 ns
+   * - clk_dsp port registers at ss
+     - 3.088 to 3.424 ns (spread 0.336)
+   * - clk_afe port registers at ss
+     - 3.194 to 3.296 ns (spread 0.102)
+   * - pclk port registers at ss
+     - 3.127 to 3.452 ns (spread 0.325)
+   * - Unscheduled flops with port registers at ss
+     - clk_dsp 0.485 ns, clk_afe 0.213, pclk 0.325
+   * - At ff
+     - port registers at most 0.121 ns, unscheduled at most 0.183 ns
+   * - Scheduled groups at ss
+     - lane_products +0.249 ns against +0.20; SRAM groups -0.167 to +0.109 ns; latest sink 3.651 ns
+   * - SRAM with its captures
+     - 0.102 to 0.196 ns at ss, at most 0.075 ns at ff
+   * - Hold buffers
+     - 87 dlygate4sd3_1, 0.12% of the standard-cell area
+   * - Clock-pin slew at typical, power
+     - 138.0 ps, 110.8 mW
+   * - Worst slew
+     - 0.953 ns at u_tracker3.energy[4] (D pin), against 1.0
+   * - Worst framer bus slew (own script on S19's slow parasitics)
+     - 0.556 ns at ANTENNA_4558/DIODE over 1,891 load pins, none above 0.6 ns
+
+The sign-off configuration still listed the power sources of R16's outline, whose met5 straps end
+0.46 um further east (x = 2307.74 against 2307.28 um). Both points lie inside the strap end pieces
+that the IR check feeds (x = 2305.00 to 2308.28 um on the east edge, in S19's IR scripts), so S19's
+drop does not depend on the old list. Commit c070366 lists the strap ends of R21 again, from
+flow/power_sources.tcl. ``signoff run signoff/bodkin_xpic.toml --release --out
+build/signoff_release -j 8`` then ran on R21's database and GDS with the corrected list:
+**SIGNOFF PASS, 29 passed** (not applicable: lock, frozen, rebuilt, levels, faults). Its static IR
+drop is 0.34% (6.08 mV) at 110.8 mW, the same as S19's.
+
+make handoff ran on R21 with S19's parasitics (doc/integration.rst). runs/routed.png comes from make
+picture on R21, and runs/signoff.csv from S19's --record.
+
 Open
 ----
 
-- The clk_dsp port window (above). The root-pad edit of R18 takes the whole window 0.155 ns
-  earlier, but it lowered func setup at ff by 8 ps on an SRAM read capture, which the stage's
-  comparison does not allow.
 - afe_up sits on the frame-start path into the SRAM addresses, because each FIFO's rd_has2 is
-  masked with it. Gating the frame start once in frame_sequencer instead would take it off that
-  path. Until then setup at ss rests on the ECO stage's repair (+0.074 ns in R16, +0.301 ns in R14
-  without a repair).
-- The pad trim at the tree stage lands up to 0.06 ns past its target (R14 pclk, R15 clk_dsp).
-- DRT results depend on the thread count. R15 and R16 routed at 8 threads.
+  masked with it. R21 meets setup without a repair (+0.241 ns at ss after routing), but gating the
+  frame start once in frame_sequencer would take it off that path.
+- Detailed routing depends on the thread count: R19 (7 threads) and R21 (11 threads) had the same
+  inputs and came out with func setup +0.241 and +0.271 ns. R21 is rebuilt with THREADS=11.
+- The thinnest clock margins of R21 are pclk's latest port register (3.452 ns, 0.048 ns inside the
+  window) and the worst slew (0.953 ns against 1.0).

@@ -8,49 +8,47 @@ centroid tracker, and sends one equalized symbol pair per symbol on AXI4-Stream.
 block, `bodkin_xpic`, of about 50,000 sky130hd cells (trial synthesis) and six
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, clocked at 75 MHz, with TAPS = 10 (7.5 Mbaud).
 
-**Sign-off: not signed off on the current RTL.** The RTL was corrected after release 1.4: the lane
-term is 21 bits wide, an APB write to an entering slot stands, and a reset's assertion reaches
-another domain only as a synchronized level. Its layout R16 (commit d88373b, R15's route with the
-ECO stage of d88373b, runs/release_1_5.rst) gives **SIGNOFF PASS, 28 passed (S17)**, and the
-four-state check, the reset domain check, the scan shift simulation and the floorplan check pass.
-make check-clocks misses one item: the clk_dsp port registers reach 3.563 ns against the 3.0 to
-3.5 ns window, which stands in signoff/pending. R16 is therefore not a release, and it is not one
-make signoff from a clean clone.
+**Sign-off: release 1.5, SIGNOFF PASS.** Release run R21 is one `make signoff` of commit 03b698e
+from a clean clone (11 threads): **SIGNOFF PASS, 28 passed (S19)**, and the four-state
+check, the reset domain check, the scan shift simulation, the floorplan check and make check-clocks
+all pass. `signoff run --release` on R21's database and GDS, at commit c070366 with the power sources of the new outline: **SIGNOFF PASS, 29 passed**. The hand-off views were
+rebuilt from R21 (doc/integration.rst). Records: runs/release_1_5.rst.
 
-Release 1.4 (run R12, commit 952315f, S16: SIGNOFF PASS, every project check passing,
-runs/release_1_4.rst) remains the last release. Its hand-off carries release 1.4's RTL, without
-the corrections above.
+Release 1.5 carries the RTL corrected after release 1.4: the lane term is 21 bits wide, an APB
+write to an entering slot stands, a reset's assertion reaches another domain only as a
+synchronized level, and presetn leaves the APB handshakes' requests and acknowledges alone, so an
+access cut off by presetn never answers the next one.
 
-The picture is R16's final database.
+The picture is R21's final database.
 
 ![Routed layout](runs/routed.png)
 
 ## Targets
 
-Figures are from the release run R12 and its sign-off S16, and from run R16 of the current RTL and
-its sign-off S17, with the project's scripts run by the
-same `make signoff` (runs/release_1_4.rst, runs/release_1_5.rst). Figures that rest on the SRAM's typical-only Liberty,
-scaled by 1.3 and 0.8, are estimates.
+Figures are from the release run R12 and its sign-off S16 (release 1.4), and from the release run
+R21 and its sign-off S19 (release 1.5), each with the project's scripts run by the same
+`make signoff` (runs/release_1_4.rst, runs/release_1_5.rst). Figures that rest on the SRAM's
+typical-only Liberty, scaled by 1.3 and 0.8, are estimates.
 
-| Target | Limit | Release 1.4 (R12, S16) | Current RTL (R16, S17) |
+| Target | Limit | Release 1.4 (R12, S16) | Release 1.5 (R21, S19) |
 |---|---|---|---|
 | Throughput, cycles per symbol | at most 10 (TAPS) | 10 | 10 |
 | Adaptation delay, cycles | at most 6 x TAPS (60) | 30 | 30 |
-| Standard cells | 100,000 ceiling, sign-off bar 1.5 times | 93,869 after flow synthesis, 104,787 placed with taps and diodes | 94,597 after flow synthesis, 105,890 placed |
-| Starting utilization | 46% | 46.44% at the floorplan, 49.42% routed | 46.40% at the floorplan, 49.39% routed |
-| Setup at ss, 1.60 V, 100 C with OCV | met on all clocks | func +0.348 ns, shift +8.406 ns, TNS 0 | func +0.074 ns, shift +6.042 ns, TNS 0 |
-| Hold at ss and ff | met | func and shift +0.232 ns at ss; func +0.064 and shift +0.054 ns at ff | func +0.214 and shift +0.342 ns at ss; func +0.046 and shift +0.037 ns at ff |
-| Insertion at port and pass-through flops | 3.0 to 3.5 ns | clk_dsp 3.170 to 3.461 ns, clk_afe 3.209 to 3.372, pclk 3.187 to 3.358 | **clk_dsp 3.273 to 3.563 ns (missed)**, clk_afe 3.191 to 3.292, pclk 3.191 to 3.370 |
-| Skew at port and pass-through flops | at most 0.6 ns, latest minus earliest | clk_dsp 0.291 ns, clk_afe 0.163, pclk 0.171 at ss; at most 0.096 at ff | clk_dsp 0.290 ns, clk_afe 0.101, pclk 0.179 at ss; at most 0.107 at ff |
-| Skew of all unscheduled flops with them | at most 0.6 ns, latest minus earliest | clk_dsp 0.493 ns, clk_afe 0.236, pclk 0.210 at ss; at most 0.180 at ff | clk_dsp 0.493 ns, clk_afe 0.208, pclk 0.221 at ss; at most 0.158 at ff |
-| Scheduled groups | within 0.3 ns of plan, no sink above 4.0 ns | lane_products +0.246 ns at ss and +0.107 at ff against +0.20, SRAM groups -0.043 to +0.190 against 0; latest sink 3.709 ns | lane_products +0.259 ns at ss and +0.107 at ff, SRAM groups -0.098 to +0.096; latest sink 3.834 ns |
-| SRAM clocked with its captures | within 0.3 ns | 0.126 to 0.190 ns at ss (u_delay0 0.171, u_lms_v 0.190), at most 0.074 at ff | 0.061 to 0.183 ns at ss, at most 0.082 at ff |
-| Hold buffers | under 8% of standard-cell area | 0.14% | 0.19% |
-| Static IR drop | 3% per rail | 0.35% (6.38 mV), worst rail, at the workload's power (111.6 mW) | 0.33% (5.94 mV) at 110.7 mW |
-| DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | clean |
+| Standard cells | 100,000 ceiling, sign-off bar 1.5 times | 93,869 after flow synthesis, 104,787 placed with taps and diodes | 94,311 after flow synthesis, 107,255 placed |
+| Starting utilization | 46% | 46.44% at the floorplan, 49.42% routed | 46.38% at the floorplan, 49.49% routed |
+| Setup at ss, 1.60 V, 100 C with OCV | met on all clocks | func +0.348 ns, shift +8.406 ns, TNS 0 | func +0.271 ns, shift +5.927 ns, TNS 0 |
+| Hold at ss and ff | met | func and shift +0.232 ns at ss; func +0.064 and shift +0.054 ns at ff | func +0.140 and shift +0.190 ns at ss; func and shift +0.021 ns at ff |
+| Insertion at port and pass-through flops | 3.0 to 3.5 ns | clk_dsp 3.170 to 3.461 ns, clk_afe 3.209 to 3.372, pclk 3.187 to 3.358 | clk_dsp 3.088 to 3.424 ns, clk_afe 3.194 to 3.296, pclk 3.127 to 3.452 |
+| Skew at port and pass-through flops | at most 0.6 ns, latest minus earliest | clk_dsp 0.291 ns, clk_afe 0.163, pclk 0.171 at ss; at most 0.096 at ff | clk_dsp 0.336 ns, clk_afe 0.102, pclk 0.325 at ss; at most 0.121 at ff |
+| Skew of all unscheduled flops with them | at most 0.6 ns, latest minus earliest | clk_dsp 0.493 ns, clk_afe 0.236, pclk 0.210 at ss; at most 0.180 at ff | clk_dsp 0.485 ns, clk_afe 0.213, pclk 0.325 at ss; at most 0.183 at ff |
+| Scheduled groups | within 0.3 ns of plan, no sink above 4.0 ns | lane_products +0.246 ns at ss and +0.107 at ff against +0.20, SRAM groups -0.043 to +0.190 against 0; latest sink 3.709 ns | lane_products +0.249 ns at ss and +0.104 at ff, SRAM groups -0.167 to +0.109; latest sink 3.651 ns |
+| SRAM clocked with its captures | within 0.3 ns | 0.126 to 0.190 ns at ss (u_delay0 0.171, u_lms_v 0.190), at most 0.074 at ff | 0.102 to 0.196 ns at ss (u_delay0 0.196), at most 0.075 at ff |
+| Hold buffers | under 8% of standard-cell area | 0.14% | 0.12% (87 cells) |
+| Static IR drop | 3% per rail | 0.35% (6.38 mV), worst rail, at the workload's power (111.6 mW) | 0.34% (6.08 mV) at 110.8 mW |
+| DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | clean, as for R12 |
 | Antennas | clean | clean | clean |
-| Clock-pin slew at typical | at most 150 ps | 140.0 ps, no pin over | 137.5 ps |
-| Slew and capacitance | Liberty and SDC limits | clean; worst slew 0.971 ns at place24867/A, off the framer bus; worst framer bus slew 0.504 ns (aim 0.8) | clean; worst slew 0.911 ns at ANTENNA_39/DIODE; worst framer bus slew 0.500 ns over 1,206 load pins, none above 0.6 ns (own script on S17's slow parasitics, walking through buffers and hold delay cells; a walk through buffers alone stops at the hold delay cells and saw only 303 pins) |
+| Clock-pin slew at typical | at most 150 ps | 140.0 ps, no pin over | 138.0 ps |
+| Slew and capacitance | Liberty and SDC limits | clean; worst slew 0.971 ns at place24867/A, off the framer bus; worst framer bus slew 0.504 ns (aim 0.8) | clean; worst slew 0.953 ns at u_tracker3.energy[4] (D pin), off the framer bus; worst framer bus slew 0.556 ns at ANTENNA_4558/DIODE over 1,891 load pins, none above 0.6 ns (own script on S19's slow parasitics, walking through buffers and hold delay cells) |
 
 ## Release history
 
@@ -70,6 +68,10 @@ scaled by 1.3 and 0.8, are estimates.
 | not released | 72f7148 | R15 | on its own database | func setup -0.032 ns after the ECO stage; clk_dsp window missed |
 | not released | d88373b | R16 (R15's route) | S17 | SIGNOFF PASS, 28 passed; clk_dsp window missed (signoff/pending) |
 | not released | f9cb66b | R18 (R15's route) | none | stopped by the ECO comparison (func ff setup 5.092 to 5.084 ns) after a root-pad edit fitted the clk_dsp window; the edit was taken out of main again |
+| not released | a54e392 | R19 | none | stopped by the ECO comparison (func ff setup 4.987 to 4.937 ns, shift ss hold 0.1732 to 0.1727 ns, both far above any margin) |
+| not released | 81b3856 | R20 | none | stopped by hand before its ECO stage, which had R19's inputs |
+| not released | 03b698e | R22 (R19's route) | S18 | SIGNOFF PASS, 28 passed; every project check passes |
+| 1.5 | 03b698e | R21 | S19 | SIGNOFF PASS, 28 passed; every project check passes; `signoff run --release` (at c070366) SIGNOFF PASS, 29 passed |
 
 The first sign-off of R5, R6 and R7 (S7, S9 and S11) failed only on a pending row with nothing left
 under it. The table gives the sign-off that followed on the same database once that row was gone.
@@ -115,27 +117,28 @@ SIGNOFF PASS counts as signed off.
 
 | Item | State |
 |---|---|
-| Specification, interface description, review table, integration notes | Written, and amended for the corrected RTL (four-phase handshakes, reset levels, entering-slot writes, the statements that the design did not bear out). The integration notes give release 1.4's figures (make handoff on R12), since the current RTL is not released |
-| Reference model and bench cases | Bit-exact with the RTL on twelve bench runs, among them extremes (full-scale lane products) and entering (APB writes to the entering slot after a tracker shift) |
-| RTL at full size | Complete at TAPS = 10 (doc/specification.rst, Sizing). Corrected after release 1.4: 21-bit lane terms (bench run extremes), APB writes to an entering slot stand (bench run entering), reset assertions reach other domains only as synchronized levels (reset domain check), each test failing on release 1.4's RTL and passing now |
-| Sign-off lock, design, size, bench, coverage, mutants | Pass. Coverage 99.72% of lines and 98.72% of branches; mutants 30 of 30 and 18 of 20 in control, the survivors (snapshot_ack and core_ready never reset) explained in tb/README.rst |
-| Reset assertion crossings | The reset domain check (tests/reset_domains) reported 67 registers (291 bits) on release 1.4's RTL and reports none now: every flop is cleared at once only by its own domain's reset, other resets arrive as synchronized levels, and the APB handshakes are four-phase with held data unreset. The check does not judge the 2,767 flops without an asynchronous reset, and the ordering of a reset against the three-stage FIFO synchronizers rests on reasoning (specification, Resets), not on a simulation |
-| Four-state check | Pass (tests/fourstate, R12 and R16) |
-| Scan chains and shift mode | Eight chains, 257 to 921 flops, every scan port buffered. The scan shift simulation passes on R12 and R16. Shift holds scan_en and test_mode at 1 (design review R8) |
-| Clock tree and skew schedule | The project's own tree in quarters (runs/clock_tree_quarters.rst) with clkbuf_16 side by side on heavy stages (runs/clock_stages.rst), far bottom parts at their own centre and loads that count the way round a macro (runs/clock_calibration.rst); trimmed root padding; each SRAM clock pin has a sized buffer that is a leaf of the tree, balanced a second time on a trial global route. After routing, the ECO stage's clock ECO corrects the residuals at the leaves on its own extraction (runs/clock_eco.rst). In R12 every item of make check-clocks passes at ss and ff with S16's parasitics: clk_dsp skew of all unscheduled flops 0.493 ns (R10 0.749), u_delay0 group 0.171 ns (R10 0.394), all SRAM groups at most 0.190 ns. Open: the clk_dsp port window reached 3.461 ns in R12, 0.039 ns inside the limit, and 3.563 ns in R16, outside it (signoff/pending), with the same latest registers u_axis.slots[3][*]. The tree stage's pad trim lands up to 0.06 ns past its target (R14 pclk, R15 clk_dsp), and the clock ECO has no edit for port registers. Skew is measured as the requirements state it, latest minus earliest (runs/clock_measure.rst) |
-| Output pins | Every output pin but scan_out is driven by a buf_8 beside it (runs/clock_calibration.rst), and the framer bus gets 197 buf_8 repeaters in the framer channel before global routing, no segment over 790 um (doc/specification.rst, Floorplan). Worst framer bus slew 0.504 ns at ss in R12 against 0.962 ns in R10 (own script on S16's parasitics, 1,093 load pins, none above 0.6 ns); the pass-through budgets hold (+3.20 and +3.36 ns) |
-| SRAM pins, antennas, electrical | Buffers at the SRAM inputs and far outputs before global routing, and a repair with a 30% slew margin after the diodes (runs/sram_pins.rst): antennas, slew and capacitance pass (S16). The worst slew of the design, 0.971 ns against 1.0, was at place24867/A in R12 (a margin of 0.029 ns); in R16 it is 0.911 ns at ANTENNA_39/DIODE |
-| Routing, GDS | Done (R12, R16): no DRC, no overflow, no antenna net. R13 overflowed along the north SRAMs until the SRAM rows were snapped away from the core edge |
-| Full sign-off in both modes | S16 on R12: SIGNOFF PASS, 28 checks passed (runs/release_1_4.rst). `signoff run --release` on R12: SIGNOFF PASS, 29 passed. S17 on R16 (current RTL): SIGNOFF PASS, 28 passed; `signoff run --release` was not run on R16, because check_clocks is pending |
-| ECO stage after routing | In make (flow/eco.tcl, flow/clock_eco.tcl, flow/eco.mk). It extracts each corner as sign-off does and equals sign-off's figures on R10 in all eight (E10, runs/eco.rst). Its clock ECO corrects the clock residuals at the leaves in two rounds (runs/clock_eco.rst): on R10's routed database (E14) the clk_dsp spread went from 0.749 to 0.514 ns and the u_delay0 group from 0.394 to 0.185 ns, with every clock item passing at ss and ff, func setup from +0.325 to +0.414 ns and no WNS lower. In the release run R12 it made ten edits in round 1 and two in round 2, brought u_lms_v from 0.317 to 0.190 ns, and no WNS went lower (runs/release_1_4.rst). The fault case in tests/cases/clock_eco (an SRAM pin behind two delay cells) stops the stage and names the group (E12). Since d88373b it repairs setup at ss to at least ECO_SETUP_MARGIN: on R15's route (R16) func setup went from -0.071 to +0.074 ns, where the earlier aim of 15 ps above the route's own figure left R15 at -0.032 ns |
-| Repeatability | Every stage of R7 rerun from R7's own inputs at 8 threads, from another path, gives R7's database byte for byte, and sign-off's 12 slack figures equal R7's. Only access-point lists inside the global-route database differ between runs, and detailed routing ignores them (runs/repeatability.rst). The other clean build of R7's flow (15 cells fewer) could not be compared stage by stage, since its files are not on this machine |
-| Hand-off views | make handoff built and checked on R12 with S16's parasitics (doc/integration.rst). Not built on R16, which is not released |
-| Outline | R12: die 2305.98 x 1735.36 um (4,001,705 um2, aspect 1.3288). Current RTL (R16): die 2308.74 x 1738.08 um (4,012,775 um2, aspect 1.3283), core 2288.50 x 1716.32 um; the locked goals pass |
+| Specification, interface description, review table, integration notes | Written, and amended for the corrected RTL (four-phase handshakes that presetn leaves alone, reset levels, entering-slot writes, the phase wander of clk_afe after enable is cleared and set again: less than F/2 - 1 clk_dsp cycles, 53.3 ns at F = 10). The integration notes give release 1.5's figures (make handoff on R21 with S19's parasitics) |
+| Reference model and bench cases | Bit-exact with the RTL on twelve bench runs, among them extremes (full-scale lane products), entering (APB writes to the entering slot after a tracker shift) and apbcoef with coefficient accesses cut by presetn (28 trials, 15 errors on f161afa's RTL, none now) |
+| RTL at full size | Complete at TAPS = 10 (doc/specification.rst, Sizing). Corrected after release 1.4: 21-bit lane terms, APB writes to an entering slot stand, reset assertions reach other domains only as synchronized levels, and presetn no longer lowers a handshake's request or acknowledge, so a cut coefficient access completes in clk_dsp and its answer is dropped. Each correction has a test that failed on the RTL before it and passes now |
+| Sign-off lock, design, size, bench, coverage, mutants | Pass (S19). Mutants: the three survivors in control (the snapshot load condition inverted, coef_launch stuck at 1 as the request fields' load condition, core_ready never reset) are explained in tb/README.rst |
+| Reset assertion crossings | The reset domain check (tests/reset_domains) reported 67 registers (291 bits) on release 1.4's RTL and reports none now. It does not judge flops without an asynchronous reset, among them the APB handshakes' requests and acknowledges, which presetn leaves alone on purpose; a request that presetn meets at its arming edge may or may not rise, which the specification states is a valid handshake either way. The ordering of a reset against the three-stage FIFO synchronizers rests on reasoning (specification, Resets), not on a simulation |
+| Four-state check | Pass (tests/fourstate, R12 and R21) |
+| Scan chains and shift mode | Eight chains, every scan port buffered. The scan shift simulation passes on R12 and R21. Shift holds scan_en and test_mode at 1 (design review R8) |
+| Clock tree and skew schedule | The project's own tree in quarters with trimmed root padding; each root is now trimmed together with the size of its last pad, which landed clk_dsp at 3.185 ns against its target of 3.18 in R21 (R16: 3.348 against 3.29). After routing the clock ECO corrects the residuals at the leaves (runs/clock_eco.rst). In R21 every item of make check-clocks passes at ss and ff with S19's parasitics (Targets above). The thinnest margins are pclk's latest port register at 3.452 ns (0.048 ns inside 3.5) and clk_dsp's at 3.424 ns |
+| Output pins | Every output pin but scan_out is driven by a buf_8 beside it, and the framer bus gets buf_8 repeaters in the framer channel before global routing. Worst framer bus slew 0.556 ns at ss in R21 (own script on S19's parasitics, 1,891 load pins through buffers and hold delay cells, none above 0.6 ns) |
+| SRAM pins, antennas, electrical | Antennas, slew and capacitance pass (S19). The worst slew of the design is 0.953 ns against 1.0 at u_tracker3.energy[4] in R21, a margin of 0.047 ns |
+| Routing, GDS | Done (R21): no DRC, no overflow, no antenna net |
+| Full sign-off in both modes | S19 on R21: SIGNOFF PASS, 28 passed (runs/release_1_5.rst). `signoff run --release` on R21 (at c070366, power sources of the new outline): SIGNOFF PASS, 29 passed |
+| ECO stage after routing | In make (flow/eco.tcl, flow/clock_eco.tcl, flow/eco.mk). Its comparison fails the stage on a setup or hold WNS lower by 1 ps that ends under 0.45 ns (setup) or 0.10 ns (hold); R18 and R19 had been stopped on figures far above that (tests/cases/eco holds R19's case). In R21 the route gave func setup +0.241 ns at ss and hold +0.021 ns at ff, and the stage left +0.271 and +0.021 ns |
+| afe_up on the frame-start path | afe_up, the synchronized rst_afe_n, masks each FIFO's rd_has2 and so sits on the frame-start path into the SRAM addresses. R21 meets setup there without an ECO repair, but gating the frame start once in frame_sequencer would take it off that path. Not done, since no RTL change beyond the corrections was made |
+| Repeatability | Every stage of R7 rerun at 8 threads gives R7's database byte for byte (runs/repeatability.rst). Detailed routing depends on the thread count: R21 routed at 11 threads and R19 at 7, so their figures differ slightly (func setup at ss +0.271 and +0.241 ns). Rebuild R21 with `make signoff THREADS=11` |
+| Hand-off views | make handoff on R21 with S19's parasitics (doc/integration.rst) |
+| Outline | R21: die 2308.28 x 1738.08 um, core and macro placement as the floorplan check states (23 of 23 pass); the locked goals pass |
 
-CI runs `make test` (about 15 minutes on this machine): sign-off's lock, design, bench, coverage and
-mutants checks, the reset domain check, then the flow through global placement with the flow,
-early and floorplan checks.
+CI runs `make test` (about 17 minutes on this machine): sign-off's lock, design, bench, coverage and
+mutants checks, the reset domain check, the ECO comparison's fault cases, then the flow through
+global placement with the flow, early and floorplan checks.
 
 Figures in this file come from release run R12 (`make signoff` from commit 952315f) and its
-sign-off S16, and for the current RTL from run R16 (commit d88373b, R15's route) and its sign-off
-S17 (runs/release_1_5.rst).
+sign-off S16, and from release run R21 (`make signoff THREADS=11` from a clean clone of commit
+03b698e) and its sign-off S19 (runs/release_1_5.rst).
